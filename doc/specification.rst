@@ -1,0 +1,882 @@
+==========================
+Parana-TPA specification
+==========================
+
+Parana-TPA adapts the equalizer, the partial-response target and the noise
+predictors of one read channel in a dual-actuator hard-disk controller. The
+block captures one calibration sector of ADC samples and detector decisions,
+correlates it, solves for new equalizer and target taps in FP32, runs the
+sector again through the new equalizer, and solves for two predictor taps and a
+noise scale in each of eight bins. Each result leaves as a 16-bit word on the
+coefficient port. The block is a hard macro in ASAP7, closed at 1.0 GHz at the
+SS corner (0.63 V, 100 C), and the controller places it twice, once for each
+actuator.
+
+The block is built with TAPS = 16 equalizer taps (``tpa_pkg::TAPS``, legal
+range 12 to 18). Sizes that depend on the tap count are given below as formulas
+in TAPS, so that you can work out the sizes of any legal tap count, and the
+values quoted at 16 taps follow from that one setting. The
+ports and registers are specified in *Parana-TPA interface*.
+
+Data and sizes
+==============
+
+A pair is one byte. Bits 6:0 hold the ADC sample x (7-bit two's complement,
+-64 to 63) and bit 7 holds the detector decision b. All arithmetic uses the
+decision level a = 2b - 1, so b = 0 stands for -1 and b = 1 for +1. Position k
+(0 to 8,191) is the k-th pair captured in the sector.
+
+The buffer holds one sector. Word w (0 to 1,023) is 64 bits wide and holds
+positions 8w to 8w+7, position 8w+p in byte p (bits 8p+7:8p). Four banks of
+256 words of 64 bits give 4 x 256 x 64 = 65,536 bits, which is 8,192 pairs, so
+one sector fills the buffer.
+
+Each delay line treats positions before the start of the sector as x = 0 and
+b = 0 (a = -1), and errors before the start as e = 0. Delay lines are cleared to
+these values at the start of each pass.
+
+The parameters derived from TAPS are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 15
+
+   * - Name
+     - Definition
+     - At 16 taps
+   * - ``NUNK``
+     - TAPS + 3, unknowns of solve 1
+     - 19
+   * - ``DELAY``
+     - TAPS / 2 (integer division), the decision delay
+     - 8
+   * - ``MAP_WORDS``
+     - NUNK (NUNK + 1) / 2 + NUNK, store words of solve 1
+     - 209
+   * - Equalizer and target words
+     - TAPS + 3
+     - 19
+   * - Coefficient words in all
+     - TAPS + 3 + 24
+     - 43
+
+Operation
+=========
+
+Adaptation sequence
+-------------------
+
+You start an adaptation by writing START in the CONTROL register. The core
+latches CONFIG, clears its counters, the lag array and the error unit, and arms
+the capture. The phases then follow one another without host action, and
+STATUS.PHASE reports them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - PHASE
+     - Phase
+     - Work
+   * - 0
+     - Idle
+     - Nothing runs. The stores can be read by the host.
+   * - 1
+     - Capture and pass 1
+     - The capture writes the sector into the buffer while pass 1 reads it
+       behind the capture and accumulates the correlations.
+   * - 2
+     - Solve 1
+     - The solver builds and solves the equalizer and target system, then
+       loads the taps into the lag array and the error unit.
+   * - 3
+     - Pass 2
+     - The lag array equalizes the sector with the new taps and the error unit
+       accumulates the binned error covariance. The solver writes the
+       equalizer and target words to the coefficient port at the same time.
+   * - 4
+     - Solve 2
+     - The solver computes the predictor taps and noise scale of each bin.
+   * - 5
+     - Final writes
+     - The predictor and noise-scale words are written, and the block waits
+       until the coefficient port is empty.
+
+At the end of phase 5 the adaptation is done. The core sets STATUS.DONE and
+IRQ_STATUS.DONE_EVENT and keeps the cycle and stall counts of the adaptation
+in ADAPT_CYCLES and STALL_CYCLES (*Parana-TPA interface*, section Register
+map).
+
+Capture and the pass-1 schedule
+-------------------------------
+
+The sample port carries four pairs in each cycle with ``smp_valid`` asserted,
+pair 0 being the earliest, so the c-th valid cycle carries positions 4c to
+4c+3. The capture takes the first 2,048 valid cycles after it is armed and
+ignores the rest. It packs two valid cycles into one word and writes it, so an
+unbroken sector writes one word every second cycle.
+
+Pass 1 reads word 0 exactly one cycle after word 0 is written, then one word
+every four cycles. A read returns its data in the next cycle, and the broadcast
+register loads straight from that data at the end of the cycle. Between loads
+the register shifts by two pairs each cycle, so its low two pairs (positions 2m
+and 2m+1) are the operands of the current cycle. The table shows the first
+cycles of an unstalled sector, with cycle 0 the cycle in which word 0 is
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Cycle
+     - Capture write
+     - Pass read
+     - Operand positions
+   * - 0
+     - word 0, bank 0
+     -
+     -
+   * - 1
+     -
+     - word 0, bank 0
+     -
+   * - 2
+     - word 1, bank 1
+     -
+     -
+   * - 3
+     -
+     -
+     - 0, 1
+   * - 4
+     - word 2, bank 2
+     -
+     - 2, 3
+   * - 5
+     -
+     - word 1, bank 1
+     - 4, 5
+   * - 6
+     - word 3, bank 3
+     -
+     - 6, 7
+   * - 7
+     -
+     -
+     - 8, 9
+   * - 8
+     - word 4, bank 0
+     -
+     - 10, 11
+   * - 9
+     -
+     - word 2, bank 2
+     - 12, 13
+
+In general word w is written in cycle 2w and read in cycle 4w + 1. Writes fall
+on even cycles and reads on odd cycles, so an unstalled sector has no bank
+conflict. The pass falls behind the capture by one word every four cycles, so
+it cannot overtake it. Pass 1 reads the last word (1,023) in cycle 4,093.
+
+Bank layout
+-----------
+
+Word w is stored in bank w mod 4 at row w div 4. Consecutive words therefore go
+to consecutive banks, as in the banked memory of the FFT_RT_Core accelerator,
+which spreads the words that are read together over four 64-bit banks
+([FFT_RT_Core]_, section III.D). The rotation alone does not keep the
+capture and the pass apart. If the pass started one cycle late, its read of
+word 3 and the capture write of word 7 would meet in bank 3 in cycle 14. The
+cycle parity above is what guarantees that an unstalled sector has no
+conflict.
+
+A bank serves one access in each cycle. The order in which a capture write, a
+host read and a pass read to one bank are served is given in *Parana-TPA
+interface*, section Requests that meet. A refused pass read raises the
+stall.
+
+Stall and broadcast register
+----------------------------
+
+The stall is one register, ``stall_q``. It is set when the read that the next
+broadcast load needs cannot be issued in its cycle, for one of these reasons:
+
+* the capture has not yet written the word, because ``smp_valid`` had gaps (the
+  servo wedges of the track),
+* a capture write holds the bank, which happens after a gap has moved the
+  capture off its even cycles,
+* a host read holds the bank.
+
+In the cycle after the refused read, ``stall_q`` is high. In that cycle the
+registers and accumulators of the lag array and the error unit, the broadcast
+register and the read pointer keep their values, and the read is issued again.
+If it is refused again, ``stall_q`` stays high for another cycle. Because the
+broadcast register is frozen while ``stall_q`` is high, it cannot load from a
+refused read. Each stalled cycle delays the pass by one cycle and changes no
+result.
+
+The freeze acts through the enables of the clock gates that clock the lag
+array and the error unit (about one gate for 32 flops, about 150 gates in all),
+not through flop enables. Neither ``stall_q`` nor the broadcast register is
+pipelined or duplicated, because the accumulators and the read pointer must
+freeze in the same cycle. The broadcast register is 64 bits wide and carries the
+samples in both passes.
+
+Pass 1
+======
+
+Pass 1 forms three sets of sums over k = 0 to 8,191 in increasing k. Each
+accumulator is 32-bit two's complement and saturates after each single
+addition. When two positions of one cycle add into the same accumulator, the
+earlier position is added and saturated first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - Sum
+     - Definition
+     - Range of the index
+   * - Sample autocorrelation
+     - R[l] = sum of x[k] x[k-l]
+     - l = 0 to TAPS-1
+   * - Sample-to-bit cross-correlation
+     - C[q] = sum of x[k-q] a[k-DELAY-3]
+     - q = 0 to TAPS+2
+   * - Bit autocorrelation
+     - B[l] = sum of a[k] a[k-l]
+     - l = 1 to 3
+
+B[0] is not accumulated. It is the constant 8,192.
+
+Lag cell l multiplies the broadcast sample x[k] by the delayed sample x[k-l]
+with a 7 x 16 multiplier, the 16-bit operand being the sign-extended sample.
+Each cell has two multipliers, one for each position of the cycle. The
+cross-correlator of lag q adds or subtracts x[k-q] from the sample delay line
+(length TAPS + 3) according to the decision b[k-DELAY-3] from the decision
+delay line, so it needs no multiplier. Any implementation that gives these
+sums is correct.
+
+None of the pass-1 sums can reach the saturation limit. The largest product
+magnitude of R is 64 x 64 = 4,096, so \|R\| is at most 8,192 x 4,096 = 2^25,
+well below 2^31. \|C\| is at most 8,192 x 64 = 2^19 and \|B\| at most 8,192.
+The accumulators saturate all the same, like every accumulator of the block, so
+that the rule has no exception.
+
+Solve 1
+=======
+
+The system
+----------
+
+Solve 1 finds the equalizer taps F_0 to F_TAPS-1 and the free target taps g_1
+to g_3 that minimize the mean squared error between the equalizer output and
+the target output, with the leading target tap held at one. The unknowns are
+z = [F_0 ... F_TAPS-1, g_1, g_2, g_3], n = NUNK in all. The system A z = r is
+symmetric, and only its lower triangle (i >= j) is stored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Entry
+     - Value
+   * - A[i][j], i and j < TAPS
+     - R[i-j]
+   * - A[i][j], i = TAPS+t-1 (t = 1 to 3), j < TAPS
+     - -C[3+j-t]
+   * - A[i][j], i = TAPS+t-1, j = TAPS+u-1, u <= t
+     - B[t-u], with B[0] = 8,192
+   * - r[i], i < TAPS
+     - C[3+i]
+   * - r[TAPS+t-1], t = 1 to 3
+     - -B[t]
+
+Each entry is converted from int32 to FP32 with round to nearest even. The
+minus signs shown are applied after the conversion by flipping the sign bit.
+
+The solver writes the system into the matrix store, entry (i, j) at address
+i(i+1)/2 + j and r[i] at address n(n+1)/2 + i. The factor store holds L[i][j]
+(j < i) at i(i+1)/2 + j and the reciprocal pivot rp[i] = 1/L[i][i] in the
+diagonal slot i(i+1)/2 + i. One solution vector follows at n(n+1)/2 + i. The
+forward substitution writes y into it and the back substitution overwrites it
+in place with z. Each store therefore needs n(n+1)/2 + n words. At the largest
+legal tap count (18, n = 21) this is 231 + 21 = 252 words, within the 256 words
+of a store macro. An elaboration-time assertion in the RTL checks the bound.
+
+FP32 arithmetic
+---------------
+
+The solver has one arithmetic unit, a fused multiply-add fma(a, b, c) that
+forms a x b + c exactly and rounds once to IEEE-754 binary32. Rounding is to
+nearest with ties to even, the rule that the FFT_RT_Core paper applies to its
+arithmetic and to its format conversions ([FFT_RT_Core]_, section III.D). All
+other operations are defined through the multiply-add.
+
+* mul(a, b) is fma(a, b, -0.0), which keeps the sign of the product also when
+  it is zero.
+* A negated operand (written -a) has its sign bit flipped. Negation is exact
+  and costs no operation.
+* Conversion from int32 to FP32 rounds to nearest even. Zero converts to +0.
+
+Subnormal numbers are flushed to zero. A subnormal input is treated as a zero of
+the same sign. A result whose magnitude after rounding with unbounded exponent
+range is below 2^-126 becomes a zero with the sign of the exact result. An
+exact zero result takes its sign from the IEEE rule for round to nearest:
+(+x) + (-x) = +0, (-0) + (-0) = -0 and (+0) + (-0) = +0.
+
+A rounded result with a biased exponent above 254 (unbiased above 127) becomes
+an infinity of the right sign. Any NaN input gives the quiet NaN 0x7FC00000,
+as do Inf x 0 and Inf - Inf. Otherwise infinities behave as IEEE-754 defines.
+
+Reciprocal square root
+----------------------
+
+rsqrt(x) is called only for a positive normal x, which the caller tests first.
+Let E be the biased exponent of x, e = E - 127 and M the 23-bit fraction. The
+seed table has 128 entries of 8 bits, indexed by idx = {e & 1, M[22:17]}.
+Entry T[idx] is
+
+   T[idx] = RNE((2 / sqrt(mid) - 1) x 256), clamped to 0 to 255,
+
+where mid = 1 + (M[22:17] + 0.5) / 64 for even e and mid = 2 (1 + (M[22:17] +
+0.5) / 64) for odd e. The generator computes the table in float64, and the
+generated table is the definition. The seed y0 has sign 0, biased exponent
+126 - floor(e/2) (floor toward minus infinity) and fraction {T[idx], 15'b0}.
+
+Two Newton iterations follow, with h = mul(x, 0.5) (0.5 is 0x3F000000). Each
+iteration computes, in this order:
+
+#. t = mul(y, y)
+#. u = fma(-h, t, 1.5), with 1.5 = 0x3FC00000
+#. y = mul(y, u)
+
+The result is y after the second iteration.
+
+Factorization and substitutions
+-------------------------------
+
+The Cholesky factorization runs row by row. Each chain below is computed in
+the order shown. The solver may interleave independent chains in its pipeline,
+but the operations of one chain keep their order.
+
+.. code-block:: text
+
+   for i = 0 .. n-1
+     for j = 0 .. i
+       acc = A[i][j]
+       for k = 0 .. j-1
+         acc = fma(-L[i][k], L[j][k], acc)
+       if j < i
+         L[i][j] = mul(acc, rp[j])
+       else
+         pivot test on acc, then rp[i] = rsqrt(acc)
+
+   forward, for i = 0 .. n-1
+     acc = r[i]
+     for k = 0 .. i-1
+       acc = fma(-L[i][k], y[k], acc)
+     y[i] = mul(acc, rp[i])
+
+   back, for i = n-1 down to 0
+     acc = y[i]
+     for k = i+1 .. n-1 (ascending)
+       acc = fma(-L[k][i], z[k], acc)
+     z[i] = mul(acc, rp[i])
+
+The results are F_i = q16(z[i], 14) for i < TAPS (Q2.14) and G_t =
+q16(z[TAPS+t-1], 13) for t = 1 to 3 (Q3.13). The leading target tap G_0 is
+fixed at 8,192 (1.0 in Q3.13) and is not written. The quantizer q16 is defined
+in `Quantization`_.
+
+Pivot test
+----------
+
+A pivot passes when it is positive, finite and not zero. A NaN, an infinity, a
+zero of either sign and any value with the sign bit set fail. Because
+subnormals are flushed, a passing pivot is a positive normal number.
+
+If a pivot of solve 1 fails, solve 1 fails. No coefficient word is written,
+pass 2 and solve 2 do not run, and STATUS.SOLVE_ERROR is set. The adaptation
+then ends normally with DONE and the interrupt. An all-zero sector fails at
+the first pivot, because R[0] = 0.
+
+Pass 2
+======
+
+After solve 1 the taps are loaded into the lag array (F_i) and the error unit
+(G_1 to G_3), and pass 2 reads the buffer again from word 0, starting the cycle
+after the sequencer starts it. Pass 2 has no capture to wait for, so only host
+reads can stall it. The lag array now works as the new equalizer. Each lag cell
+multiplies the broadcast sample by its tap F_l.
+
+For each position k the error unit forms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Quantity
+     - Definition
+     - Units (sample LSB)
+   * - Equalizer output
+     - y[k] = sum over i = 0 to TAPS-1 of F_i x[k-i]
+     - 2^-14
+   * - Target output
+     - t[k] = sum over j = 0 to 3 of G_j a[k-DELAY-j], G_0 = 8,192
+     - 2^-13
+   * - Full error
+     - e_full[k] = y[k] - 2 t[k]
+     - 2^-14
+   * - Error
+     - e[k] = sat12(e_full[k] >>> 7), arithmetic shift (floor), saturated to
+       -2,048 to 2,047
+     - 2^-7
+   * - Bin
+     - bin[k] = 4 b[k-DELAY+1] + 2 b[k-DELAY] + b[k-DELAY-1]
+     -
+
+The equalizer output is exact and cannot saturate. Each product has a
+magnitude of at most 2^15 x 2^6 = 2^21, so with at most 18 taps \|y\| < 18 x
+2^21 < 2^26. The target term 2 t[k] adds at most 2 x 4 x 2^15 = 2^18, so
+\|e_full\| < 2^27, which fits 32 bits with room to spare.
+
+For k = 0 to 8,191 in order, the error unit adds six products into the
+accumulators of bin[k] and counts the position:
+
+* S00 += e[k] e[k], S01 += e[k] e[k-1], S02 += e[k] e[k-2],
+* S11 += e[k-1] e[k-1], S12 += e[k-1] e[k-2], S22 += e[k-2] e[k-2],
+* CNT[bin] += 1.
+
+There are 48 accumulators (six for each of eight bins), each 32-bit and
+saturating after each addition. When both positions of one cycle fall in the
+same bin, the earlier position is added and saturated first. The order matters
+near the limit. Starting from 2^31 - 48, the products +100 and -100 give
+2^31 - 101 in sample order, whereas their sum would leave 2^31 - 48.
+
+The unit has six multipliers, three for each position of the cycle, which form
+e[k] e[k], e[k] e[k-1] and e[k] e[k-2]. The products of S11, S12 and S22 are
+those of S00 and S01 delayed by one or two positions.
+
+Saturation of a covariance accumulator is possible. A product reaches 2,048^2
+= 2^22, so a bin that collects all 8,192 positions can reach 2^35. A full bin
+saturates once the mean product exceeds 2^31 / 8,192 = 2^18, that is at an
+RMS error of 512 LSB. Each of the eight bin counters has 14 bits, because a
+bin can count up to 8,192 = 2^13 positions, and it cannot overflow.
+
+Solve 2
+=======
+
+Solve 2 works on the bins in order 0 to 7. The solver converts the sums and
+counts to FP32 and keeps them in the matrix store, S of bin b at address
+6b + s (s = 0 to 5 in the order S00, S01, S02, S11, S12, S22) and CNT of bin b
+at 48 + b. It writes the results of bin b into the factor store, p1 at 3b, p2
+at 3b + 1 and ns at 3b + 2. With s00 to s22 and c the converted values, a bin
+is solved in this order:
+
+.. code-block:: text
+
+   if CNT == 0: bin fails
+   rc  = rsqrt(c)
+   ic  = mul(rc, rc)
+   pivot test on s11, else bin fails
+   r1  = rsqrt(s11)
+   l21 = mul(s12, r1)
+   d2  = fma(-l21, l21, s22)
+   pivot test on d2, else bin fails
+   r2  = rsqrt(d2)
+   y1  = mul(s01, r1)
+   w   = fma(-l21, y1, s02)
+   y2  = mul(w, r2)
+   p2  = mul(y2, r2)
+   w   = fma(-l21, p2, y1)
+   p1  = mul(w, r1)
+   res = fma(-y1, y1, s00)
+   res = fma(-y2, y2, res)
+   pivot test on res, else bin fails
+   var = mul(res, ic)
+   pivot test on var, else bin fails
+   ns  = rsqrt(var)
+
+The residual is divided by the bin count (through ic = 1/c), so bins with equal
+error variance but different occupancy get equal noise scales. The noise scale
+ns is 1/sigma of the prediction residual, with sigma in units of the error LSB
+(2^-7). The words are P1 = q16(p1, 13), P2 = q16(p2, 13) and NS = q16(ns, 15).
+
+A failed bin writes none of its three words and sets STATUS.BIN_ERROR[bin].
+The other bins are solved and written as usual, and the adaptation ends with
+DONE and the interrupt. An empty bin fails at its count.
+
+Quantization
+============
+
+q16(v, F) multiplies the FP32 value v by 2^F exactly (an exponent shift with no
+intermediate rounding or overflow), rounds to an integer to nearest with ties
+to even, and saturates to -32,768 to 32,767. A NaN gives 0, +Inf gives 32,767,
+-Inf gives -32,768, and a zero or subnormal gives 0.
+
+Coefficient words
+-----------------
+
+Each result leaves the block as a 16-bit two's complement word with an 8-bit
+index. The equalizer and target words are quantized in Q2.14 and Q3.13, the
+predictor taps in Q3.13 and the noise scales in Q1.15, as given in the solve
+sections above. The indices, the order of the words and the conditions under
+which they are written are listed in *Parana-TPA interface*, section
+Coefficient port. Solve 2 runs whatever the value of CONFIG.NP_WRITE, so
+BIN_ERROR is valid in either case.
+
+Throughput
+==========
+
+The specification's limit is 24,000 ``clk`` cycles from the first captured
+pair to the last coefficient accepted, at 16 taps without stalls and with
+``coef_ready`` held high. The budget is derived below. Its figures are planned
+values until the workload run of the testbench measures ADAPT_CYCLES, and the
+two solve figures are the least certain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Phase
+     - Cycles
+     - Basis
+   * - Capture
+     - (2,048)
+     - 8,192 pairs at four per cycle. It overlaps pass 1 and adds nothing.
+   * - Pass 1
+     - 4,110
+     - 1,024 words at four cycles each, plus 14 cycles of port register, read,
+       multiplier and accumulator pipeline.
+   * - Solve 1
+     - 9,000
+     - Estimate. About 2,050 FP32 operations at 19 unknowns, at four cycles
+       for each dependent operation.
+   * - Pass 2
+     - 4,122
+     - 4,096 cycles, plus 26 cycles of tap load and pipeline. The 19
+       equalizer and target words are written during the pass.
+   * - Solve 2
+     - 2,000
+     - Estimate. About 50 operations per bin, eight bins.
+   * - Final writes
+     - 100
+     - 24 words at one per cycle, plus the port and the end of the adaptation.
+   * - Total
+     - 19,332
+     - 4,668 cycles (19%) below the limit.
+
+The operation count of solve 1 is 1,140 multiply-adds and 171 multiplies in the
+factorization, 19 reciprocal square roots of 7 operations each, 380 operations
+in the two substitutions, 209 conversions and 19 quantizations. At four cycles
+each, without any interleaving of chains, they take about 8,200 cycles, and
+the remainder of the 9,000 covers store reads and sequencing. A slow
+coefficient consumer or stalls lengthen the adaptation but change no result.
+
+Units
+=====
+
+The cell counts are estimates after synthesis at 16 taps. One lag cell costs
+about 1,300 cells, so 12 taps give a block of about 45,000 cells and 18 taps
+about 53,000. TAPS is set from the first synthesis to the value whose block is
+nearest 50,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Module
+     - Function
+     - Cells
+   * - ``tpa``
+     - Block top, wiring only.
+     - 0
+   * - ``tpa_axi``
+     - AXI4-Lite slave, register file, interrupt and host reads of the buffer
+       and stores (``axi_clk`` domain).
+     - 1,800
+   * - ``tpa_sequencer``
+     - Phase control, adaptation and stall counters, status.
+     - 500
+   * - ``tpa_capture``
+     - Sample port registers and packing of eight pairs into a word.
+     - 400
+   * - ``tpa_buffer``
+     - Four banks, bank arbitration, read pointer, ``stall_q``, broadcast
+       register and host read-data register.
+     - 1,500
+   * - ``tpa_lag_array``
+     - Delay lines, TAPS lag cells (two 7 x 16 multipliers, product registers
+       and a 32-bit accumulator each), TAPS + 3 cross-correlators and three bit
+       autocorrelators.
+     - 21,800
+   * - ``tpa_error_unit``
+     - Target filter, error, bin select, six multipliers, 48 covariance
+       accumulators and eight 14-bit bin counters.
+     - 12,900
+   * - ``tpa_solver``
+     - FP32 multiply-add pipeline (four stages), int32 conversion, seed table,
+       quantizer and microsequencer.
+     - 11,000
+   * - ``tpa_coef_port``
+     - Coefficient output register with a two-entry skid buffer.
+     - 300
+   * - Wrappers
+     - ``tpa_buffer_ram``, ``tpa_store_ram``, ``tpa_clock_gate`` and
+       ``tpa_reset_sync``.
+     - about 150 clock gates
+   * - Total
+     -
+     - about 50,000
+
+The multipliers of the lag array take two pipeline stages, because a broadcast
+net across the array followed by a one-stage 7 x 16 multiply comes to about
+986 ps of the 1,000 ps cycle at SS. Both stages freeze with the stall. A 32-bit
+addition with saturation fits one stage.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 12 46
+
+   * - Instance
+     - Macro
+     - Words
+     - Contents
+   * - ``u_bank0`` to ``u_bank3``
+     - fakeram_256x64
+     - 256 x 64
+     - The sector, word w in bank w mod 4 at row w div 4.
+   * - ``u_matrix_store``
+     - fakeram7_256x32
+     - 256 x 32
+     - In solve 1, the lower triangle of A and r (209 words at 16 taps).
+       In solve 2, the 48 bin sums and 8 counts in words 0 to 55.
+   * - ``u_factor_store``
+     - fakeram7_256x32
+     - 256 x 32
+     - In solve 1, L with reciprocal pivots and the solution vector (209
+       words at 16 taps). In solve 2, the 24 bin results in words 0 to 23.
+
+Solve 2 overwrites only the low words of each store, so after an adaptation the
+words above them still hold the solve-1 data. The macros are single-port with
+a registered read (data valid in the cycle after the read) and a plain word
+write. The kit's Verilog models OR the written data into the old word, so the
+testbench uses a model of each macro with the kit's read timing and a plain
+write.
+
+The macros have a typical-only Liberty view with a clock-to-output delay of
+218 ps. Their timing carries a 10% derate, and the figures that rest on them
+(the broadcast path, the store paths and the IR analysis) are estimates.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.000 ns
+     - Core. Setup uncertainty 30 ps, hold uncertainty 8 ps.
+   * - ``axi_clk``
+     - 2.000 ns
+     - AXI4-Lite and the register file. Divided by two from ``clk`` outside
+       the block, with every rising edge on a rising edge of ``clk``. The SDC
+       declares it as generated from ``clk`` at its port.
+
+Setup is met at the SS corner (0.63 V, 100 C) and hold at both SS and FF.
+
+All transfers between ``clk`` and ``axi_clk`` are synchronous single-register
+paths timed by STA. No synchronizer is used between them. A one-cycle event in
+the ``clk`` domain is stretched to two ``clk`` cycles, so that the AXI domain
+samples it once. A one-cycle pulse from the AXI domain lasts two
+``clk`` cycles and is edge-detected in the core, which sees it once.
+
+The two clocks reach the block on separate pins, so the skew between them at
+the pins adds to the crossing paths. The specification limits that skew to
+25 ps, and the top balances its two trees to it. The block's SDC adds the
+25 ps to the uncertainty of the inter-clock paths, giving 55 ps for setup and
+33 ps for hold across the domains. Without the allowance the block would be
+timed with aligned edges that the top cannot deliver.
+
+Resets
+------
+
+``rst_n`` (core) and ``axi_aresetn`` (AXI) are active low. Each passes through
+``tpa_reset_sync``, whose two plain flops synchronize both assertion and
+release. All other flops have a synchronous, active-high reset taken from these
+outputs, because no ASAP7 scan flop has an asynchronous reset. Each domain sees
+the other domain's reset only through its synchronized output.
+
+The synchronized core reset is stretched to at least two ``clk`` cycles by one
+more flop, the output being the OR of the last stage and that flop. A pulse on
+``rst_n`` that the synchronizer catches for a single ``clk`` cycle could
+otherwise fall between two ``axi_clk`` edges. The core would clear its state
+while the AXI domain did not see the reset, and a host read in flight would
+wait for an answer that does not come. Two ``clk`` cycles always contain one
+``axi_clk`` edge. The AXI domain uses the same synchronizer, where the stretch
+does no harm.
+
+What a reset of one domain alone does, and the first access after it, is
+specified in *Parana-TPA interface*, section Resets.
+
+Modes
+-----
+
+The block has two modes, ``func`` and ``scan_shift``. In ``func``,
+``test_mode`` and ``scan_en`` are held at 0. In ``scan_shift`` the tester
+drives ``clk`` and ``axi_clk`` at 10 ns (100 MHz), ``test_mode`` is 1, and the
+reset synchronizers are bypassed so that the reset is the raw input.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core outline follows from the macro area, the cell area and the starting
+utilization of 53%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Derivation
+     - Area
+   * - Four buffer banks
+     - 4 x 16.72 um x 42.00 um
+     - 2,809 um2
+   * - Two stores
+     - 2 x 8.36 um x 42.00 um
+     - 702 um2
+   * - Macros
+     -
+     - 3,511 um2
+   * - Standard cells (estimate)
+     - 50,000 cells at 0.11 to 0.12 um2, plus 20% for buffering and clock
+       tree
+     - 7,200 um2
+   * - Core at 53%
+     - (3,511 + 7,200) / 0.53
+     - 20,210 um2
+
+The adder-heavy datapath averages 0.11 to 0.12 um2 per cell, well above the
+area of a NAND2. A core of 165 um x 122 um (20,130 um2) has an aspect ratio of
+1.35, within the specification's range of 1:1 to 1.5:1. The outline is fixed
+from the area of the first synthesis.
+
+Placement
+---------
+
+Data flows from west to east.
+
+* Banks 0 and 1 stand in a column against the west edge, mirrored so that their
+  pins face east. Banks 2 and 3 stand in a second column with their pins facing
+  west. The 14 um channel between the columns holds the capture packer, the
+  bank arbitration, the read multiplexer and the broadcast register. Each column
+  is 2 x 42 um high plus a 10 um corridor at mid-height, 94 um of the 122 um.
+* The corridor brings the sample pins in from the west edge and takes the
+  broadcast and stall nets out to the east.
+* The lag array fills the centre, east of the buffer cluster and centred on the
+  corridor, in order of lag.
+* The error unit lies east of the lag array, and the solver east of that.
+* The matrix store and factor store stand in a column against the east edge
+  with their pins facing west. A gap at mid-height holds the coefficient port
+  pins and the output registers.
+* The AXI block lies along the north edge, nearer the buffer cluster than the
+  stores.
+
+Macros have a 2 um halo on their pinless sides. Cell rows beside a macro are
+either flush to it or at least 14 um wide, so that each row gets tap cells.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``smp_valid``, ``smp_sample[27:0]``, ``smp_decision[3:0]``
+     - 33
+   * - East
+     - ``coef_valid``, ``coef_index[7:0]``, ``coef_value[15:0]``,
+       ``coef_ready``
+     - 26
+   * - North
+     - ``s_axi_*``, ``irq``, ``axi_clk``, ``axi_aresetn``
+     - 113
+   * - South
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 20
+
+The north edge carries the AXI channels (16 pins for AW, 38 for W, 4 for B,
+16 for AR and 36 for R) with ``irq``, ``axi_clk`` and ``axi_aresetn``, that is
+113 pins on 165 um.
+
+Layers
+------
+
+Signals are routed on M1 to M7. M7 runs vertically with a pitch of 0.064 um.
+Every third M7 track over the block (index 0, 3, 6 and so on, counted from the
+block's origin) is reserved for the host-interface buses of the top that cross
+the block. The block's flow blocks these tracks for routing, and the block's LEF
+leaves them open. The top must place each instance at an x that is a multiple
+of 3 x 0.064 = 0.192 um so that the tracks line up. The block keeps two thirds
+of its M7 tracks, which matters most for the broadcast and stall nets that
+cross the lag array.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps (M5 also over the M4 power pins
+of the macros), and M8 straps that are the block's power pins. Via stacks
+through M7 avoid the reserved tracks. The top adds M9 straps across both
+instances.
+
+The specification's static IR drop limit of 3% per rail is shared between the
+levels because their drops add. The block gets 1.0%, fed only where the top's
+M9 straps cross its M8 pins, and the top gets 2.0%, fed at bumps no more than
+50 um apart. The IR analysis assumes 3 mW for each 256 x 64 macro and 2 mW for
+each 256 x 32 macro, 16 mW in all, and about 15 mW for the logic at TT and full
+activity. About 31 mW on 0.020 mm2 is 1.5 W/mm2. These power figures are
+estimates.
+
+Standard cells are LVT. SLVT is used only where timing repair needs it, and
+the specification limits it to 28% of cells. Flops and clock buffers are LVT.
+
+Design for test
+===============
+
+Every register is scanned except the synchronizer stages of ``tpa_reset_sync``.
+The RTL uses plain flops and ties ``scan_out`` to 0. The flow swaps the flops
+for scan flops and stitches eight chains (``scan_in[7:0]`` to
+``scan_out[7:0]``) in placement order, because scan insertion with
+scan_replace fails on ASAP7. Each chain holds flops of one clock domain only.
+
+Each clock gate takes ``scan_en`` as its test enable, so all gated registers
+are clocked during shift. With ``test_mode`` at 1 the reset synchronizers are
+bypassed, which makes the resets controllable from the pins.
+
+Reference
+=========
+
+.. [FFT_RT_Core] D. S. Frolov, P. P. Pirogov, Yu. N. Aleksandrov, Yu. I. Gribov,
+   A. A. Belyaev, *The ACC_Cores hardware accelerator block in a system-on-chip.
+   The multifunctional FFT hardware accelerator FFT_RT_Core* (in Russian),
+   section III.D, features of the FFT_RT_Core block.
