@@ -446,8 +446,11 @@ module tpa_solver_control
           step <= 5'd0;
           column <= 5'd0;
           bin <= 3'd0;
-          if (!pipe_busy) begin
-            state <= second_solve ? ST_BIN : ST_DIAG;
+          if (!pipe_busy && second_solve) begin
+            state <= ST_BIN;
+          end
+          else if (!pipe_busy) begin
+            state <= ST_DIAG;
           end
         end
 
@@ -540,7 +543,12 @@ module tpa_solver_control
           row <= 5'd0;
           if (!pipe_busy) begin
             solve1_done <= 1'b1;
-            state <= cfg_eq_write ? ST_WORD : ST_IDLE;
+          end
+          if (!pipe_busy && cfg_eq_write) begin
+            state <= ST_WORD;
+          end
+          else if (!pipe_busy) begin
+            state <= ST_IDLE;
           end
         end
 
