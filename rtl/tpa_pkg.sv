@@ -3,7 +3,7 @@
 package tpa_pkg;
 
   // equalizer taps, set from the first synthesis (12 to 18)
-  localparam int TAPS = 16;
+  localparam int TAPS = 12;
 
   localparam int NUNK = TAPS + 3;
   localparam int DELAY = TAPS / 2;
