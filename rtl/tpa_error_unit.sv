@@ -63,6 +63,16 @@ module tpa_error_unit
   logic [BINS-1:0] hit_early;
   logic [BINS-1:0] hit_late;
   logic same_bin;
+  logic early_from_early_next;
+  logic early_from_late_next;
+  logic late_from_early_next;
+  logic late_from_late_next;
+  logic early_from_early;
+  logic early_from_late;
+  logic late_from_early;
+  logic late_from_late;
+  logic [BINS-1:0] read_early;
+  logic [BINS-1:0] read_late;
   logic valid_product;
   logic last_product;
   logic done_q;
@@ -105,6 +115,12 @@ module tpa_error_unit
       hit_early <= '0;
       hit_late <= '0;
       same_bin <= 1'b0;
+      early_from_early <= 1'b0;
+      early_from_late <= 1'b0;
+      late_from_early <= 1'b0;
+      late_from_late <= 1'b0;
+      read_early <= '0;
+      read_late <= '0;
       valid_product <= 1'b0;
       last_product <= 1'b0;
       done_q <= 1'b0;
@@ -122,11 +138,26 @@ module tpa_error_unit
         hit_late[b] <= valid_multiply & (bin_late_multiply == 3'(b));
       end
       same_bin <= bin_early_multiply == bin_late_multiply;
+      early_from_early <= early_from_early_next;
+      early_from_late <= early_from_late_next;
+      late_from_early <= late_from_early_next;
+      late_from_late <= late_from_late_next;
+      for (int b = 0; b < BINS; b++) begin
+        read_early[b] <= (bin_early_error == 3'(b)) & ~early_from_early_next & ~early_from_late_next;
+        read_late[b] <= (bin_late_error == 3'(b)) & ~late_from_early_next & ~late_from_late_next;
+      end
       valid_product <= valid_multiply;
       last_product <= last_multiply;
       done_q <= last_product;
     end
   end
+
+  // Choose each operand source a stage ahead
+  // A pair that hits a bin written by the pair just ahead of it takes that sum, because the bin register is loaded only at the end of the cycle.
+  assign early_from_early_next = valid_multiply & (bin_early_error == bin_early_multiply);
+  assign early_from_late_next = valid_multiply & (bin_early_error == bin_late_multiply) & (bin_early_error != bin_early_multiply);
+  assign late_from_early_next = valid_multiply & (bin_late_error == bin_early_multiply);
+  assign late_from_late_next = valid_multiply & (bin_late_error == bin_late_multiply) & (bin_late_error != bin_early_multiply);
 
   // The done register freezes high through a stall, so mask it to give one pulse.
   assign err_done = done_q & ~stall_q;
@@ -337,38 +368,69 @@ module tpa_error_unit
 
   // Add each position to the statistic of its bin
   for (genvar s = 0; s < 6; s++) begin : g_sum
+    logic early_clk;
+    logic late_clk;
+    logic [31:0] early_next;
+    logic [31:0] late_next;
     logic [31:0] early_base;
     logic [31:0] late_base;
 
+    // Read the bins of the next pair, or take a sum that is not yet stored
+    // The clear gates the selects rather than the register, so that it stays off the adder path.
     always_comb begin
-      early_base = '0;
-      late_base = '0;
+      early_next = '0;
+      late_next = '0;
       for (int b = 0; b < BINS; b++) begin
-        early_base = early_base | (hit_early[b] ? stats[6 * b + s] : '0);
-        late_base = late_base | (hit_late[b] ? stats[6 * b + s] : '0);
+        early_next = early_next | ((read_early[b] & ~err_clear) ? stats[6 * b + s] : '0);
+        late_next = late_next | ((read_late[b] & ~err_clear) ? stats[6 * b + s] : '0);
       end
+      early_next = early_next | ((early_from_early & ~err_clear) ? early_sums[s] : '0);
+      early_next = early_next | ((early_from_late & ~err_clear) ? late_sums[s] : '0);
+      late_next = late_next | ((late_from_early & ~err_clear) ? early_sums[s] : '0);
+      late_next = late_next | ((late_from_late & ~err_clear) ? late_sums[s] : '0);
+    end
+
+    // Hold the operands of the next pair
+    tpa_clock_gate u_early_gate (
+      .clk(clk),
+      .enable(~stall_q & (valid_multiply | err_clear)),
+      .test_enable(scan_en),
+      .gated_clk(early_clk)
+    );
+
+    tpa_clock_gate u_late_gate (
+      .clk(clk),
+      .enable(~stall_q & (valid_multiply | err_clear)),
+      .test_enable(scan_en),
+      .gated_clk(late_clk)
+    );
+
+    always_ff @(posedge early_clk) begin
+      early_base <= early_next;
+    end
+
+    always_ff @(posedge late_clk) begin
+      late_base <= late_next;
     end
 
     // Both positions of one bin go through the first adder, earlier first
-    tpa_lag_array_accumulate #(
+    tpa_error_unit_accumulate #(
       .WIDTH(24)
     ) u_early (
       .base(early_base),
       .first(early_terms[s]),
-      .first_carry(1'b0),
-      .second(same_bin ? late_terms[s] : '0),
-      .second_carry(1'b0),
+      .second(late_terms[s]),
+      .both(same_bin),
       .sum(early_sums[s])
     );
 
-    tpa_lag_array_accumulate #(
+    tpa_error_unit_accumulate #(
       .WIDTH(24)
     ) u_late (
       .base(late_base),
       .first(late_terms[s]),
-      .first_carry(1'b0),
       .second('0),
-      .second_carry(1'b0),
+      .both(1'b0),
       .sum(late_sums[s])
     );
   end

@@ -15,6 +15,7 @@ $root/rtl/tpa_lag_array_cell.sv
 $root/rtl/tpa_lag_array_correlator.sv
 $root/rtl/tpa_lag_array.sv
 $root/rtl/tpa_error_unit_error.sv
+$root/rtl/tpa_error_unit_accumulate.sv
 $root/rtl/tpa_error_unit_bin.sv
 $root/rtl/tpa_error_unit.sv"
 
@@ -34,6 +35,7 @@ echo "building the accumulate bench"
 verilator --binary --timing --timescale 1ns/1ps -j 2 \
   --top-module tpa_accumulate_bench -Mdir "$work/accumulate" -o bench \
   "$root/rtl/tpa_lag_array_accumulate.sv" \
+  "$root/rtl/tpa_error_unit_accumulate.sv" \
   "$here/tpa_accumulate_bench.sv" > "$work/accumulate.log" 2>&1 || {
   cat "$work/accumulate.log"
   echo "FAIL accumulate bench: build"

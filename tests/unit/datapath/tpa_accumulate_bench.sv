@@ -13,9 +13,11 @@ module tpa_accumulate_bench;
   logic [7:0] second_term;
   logic first_carry;
   logic second_carry;
+  logic both;
   logic [31:0] sum_error;
   logic [31:0] sum_product;
   logic [31:0] sum_term;
+  logic [31:0] sum_covariance;
   int unsigned random_state = 32'h1234_5678;
   int errors = 0;
 
@@ -44,6 +46,14 @@ module tpa_accumulate_bench;
     .second(second_term),
     .second_carry(second_carry),
     .sum(sum_term)
+  );
+
+  tpa_error_unit_accumulate #(.WIDTH(24)) u_covariance (
+    .base(base),
+    .first(first_wide),
+    .second(second_wide),
+    .both(both),
+    .sum(sum_covariance)
   );
 
   // Draw a pseudo-random number
@@ -90,6 +100,7 @@ module tpa_accumulate_bench;
       first_term = 8'(draw());
       second_term = 8'(draw());
       first_carry = draw() % 2 == 0;
+      both = draw() % 2 == 0;
       second_carry = draw() % 2 == 0;
       if (draw() % 8 == 0) begin
         first_wide = 24'h80_0000;
@@ -97,11 +108,31 @@ module tpa_accumulate_bench;
         first_term = (draw() % 2 == 0) ? 8'h7f : 8'h80;
         second_term = (draw() % 2 == 0) ? 8'hff : 8'h00;
       end
+      if (draw() % 4 == 0) begin
+        second_wide = '0;
+      end
+
+      // Land the earlier sum on a limit or next to it
+      if (draw() % 4 == 0 && base[31:23] == 9'h0ff) begin
+        first_wide = 24'(32'h7fff_ffff - base + (draw() % 3) - 1);
+      end
+      if (draw() % 4 == 0 && base[31:23] == 9'h100) begin
+        first_wide = 24'(32'h8000_0000 - base + (draw() % 3) - 1);
+      end
+      if (draw() % 4 == 0) begin
+        second_wide = 24'(int'(draw() % 3) - 1);
+      end
       #1;
       if (sum_error !== reference(base, longint'($signed(first_wide)), longint'($signed(second_wide)))) begin
         errors++;
         if (errors < 10) begin
           $display("FAIL width 24: %08x + %06x + %06x gave %08x", base, first_wide, second_wide, sum_error);
+        end
+      end
+      if (sum_covariance !== reference(base, longint'($signed(first_wide)), both ? longint'($signed(second_wide)) : 0)) begin
+        errors++;
+        if (errors < 10) begin
+          $display("FAIL covariance: %08x + %06x + %06x (both %0d) gave %08x", base, first_wide, second_wide, both, sum_covariance);
         end
       end
       if (sum_product !== reference(base, longint'($signed(first_product)), longint'($signed(second_product)))) begin
