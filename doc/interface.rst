@@ -370,10 +370,46 @@ SLVERR and data 0 at once, and the solver does not wait for the host. The core
 decides when it takes the request, so a read that it takes while the stores are
 free returns data with OKAY even if solve 1 starts during the read. Because
 STATUS.PHASE is a copy that can lag the core, a store read issued after reading
-PHASE 1 can still get SLVERR. After an adaptation, words 0 to 55 of the matrix
-store and 0 to 23 of the factor store hold solve 2's values (see *Parana-TPA
-specification*, section Solve 2), and the words above them still hold
-solve 1's values.
+PHASE 1 can still get SLVERR.
+
+After an adaptation each store word holds the last value written to it, and the
+stores keep these values until solve 1 of the next adaptation starts. The
+addresses are those of *Parana-TPA specification*, sections Solve 1 and Solve
+2, and MAP_WORDS is the size of the solve-1 map given in its section Data and
+sizes. Solve 2 overwrites the low words of each store and keeps its
+intermediate values in factor words 24 to 31. The table gives what you read
+once the adaptation has ended. An undefined word can hold any value, also one
+left by an earlier adaptation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Store
+     - Words
+     - Contents
+   * - Matrix
+     - 0 to 55
+     - The converted bin sums and counts of solve 2.
+   * - Matrix
+     - 56 to MAP_WORDS - 1
+     - The system words of solve 1 at these addresses.
+   * - Factor
+     - 3b to 3b + 2
+     - p1, p2 and ns of bin b (b = 0 to 7) if the bin passed, else undefined.
+   * - Factor
+     - 24 to 31
+     - Undefined.
+   * - Factor
+     - 32 to MAP_WORDS - 1
+     - The factors, reciprocal pivots and solution of solve 1 at these
+       addresses.
+   * - Both
+     - MAP_WORDS to 255
+     - Undefined.
+
+If solve 1 fails, solve 2 does not run. Matrix words 0 to MAP_WORDS - 1 then
+hold the whole system as it was built, and every factor word is undefined.
 
 Sample port
 ===========

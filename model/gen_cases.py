@@ -171,7 +171,14 @@ def main():
         words += [f"{tpa_model.encode_word(i, v):06x}" for i, v in run.words]
         write_lines(base + ".exp", words)
         write_lines(base + ".sts", [f"{run.status & 0xFF08:08x}"])
+
+        # Write store contents after the adaptation
+        matrix, factor = tpa_model.store_images(run, taps)
+        write_lines(base + ".mst", tpa_model.image_lines(matrix))
+        write_lines(base + ".fst", tpa_model.image_lines(factor))
         print(describe(name, run, time.time() - start))
+        defined = [sum(word is not None for word in image) for image in (matrix, factor)]
+        print(f"{'':12s} stores: {defined[0]} matrix and {defined[1]} factor words defined")
 
         # Check that each case still exercises what it is named for
         if name == "saturate" and not saturated_bins(run):

@@ -382,6 +382,69 @@ def test_case_files(check):
         print(f"  {name}: {len(run.words)} words, status {run.status:08x}")
 
 
+# Store contents after an adaptation, against the rules of the interface
+def expected_defined(run, taps):
+    n = taps + 3
+    map_words = n * (n + 1) // 2 + n
+    matrix = set(range(map_words))
+    if not run.solve1.ok:
+        return matrix, set()
+    factor = set(range(32, map_words))
+    for b in range(tpa_model.NBINS):
+        if run.solve2.bins[b] is not None:
+            factor |= {3 * b, 3 * b + 1, 3 * b + 2}
+    return matrix, factor
+
+
+def test_store_images(check):
+    # Check that solve 2 and its scratch words sit inside the solve 1 map
+    for taps in range(12, 19):
+        n = taps + 3
+        map_words = n * (n + 1) // 2 + n
+        matrix, factor = tpa_model.solve2_map()
+        scratch = set(tpa_model.FACTOR_SCRATCH)
+        check.expect_true(f"TAPS {taps} solve 2 matrix words inside the map", max(matrix.values()) < map_words)
+        check.expect_true(f"TAPS {taps} scratch inside the map", max(scratch) < map_words)
+        check.expect_true(f"TAPS {taps} scratch apart from bin results", not scratch & set(factor.values()))
+        check.expect(f"TAPS {taps} low factor words", sorted(set(factor.values()) | scratch), list(range(32)))
+
+    # Check each case against the rules and its files
+    taps = tpa_model.read_taps()
+    for name, build in gen_cases.CASES:
+        samples, bits = build(taps)
+        run = tpa_model.adapt(tpa_model.join_pairs(samples, bits), taps)
+        matrix, factor = tpa_model.store_images(run, taps)
+        matrix_defined, factor_defined = expected_defined(run, taps)
+        check.expect(f"{name} matrix words defined", [a for a, w in enumerate(matrix) if w is not None],
+                     sorted(matrix_defined))
+        check.expect(f"{name} factor words defined", [a for a, w in enumerate(factor) if w is not None],
+                     sorted(factor_defined))
+
+        # Compare words with the solves that wrote them
+        solve1_matrix, solve1_factor, solve2_matrix, solve2_factor = tpa_model.store_words(run)
+        for a in sorted(matrix_defined):
+            source = solve2_matrix if a < 56 and run.solve1.ok else solve1_matrix
+            check.expect(f"{name} matrix word {a}", matrix[a], source[a])
+        for a in sorted(factor_defined):
+            source = solve2_factor if a < 32 else solve1_factor
+            check.expect(f"{name} factor word {a}", factor[a], source[a])
+
+        # Compare the committed files
+        for suffix, image in ((".mst", matrix), (".fst", factor)):
+            path = os.path.join(gen_cases.CASE_DIR, name + suffix)
+            if not os.path.exists(path):
+                print(f"  {name}: missing {path}")
+                check.expect(f"{name}{suffix} present", 0, 1)
+                continue
+            with open(path) as handle:
+                lines = handle.read().splitlines()
+            check.expect(f"{name}{suffix} header", lines[0], gen_cases.HEADER)
+            check.expect_true(f"{name}{suffix} format", all(re.fullmatch("[0-9a-f]{9}", line) for line in lines[1:]))
+            check.expect(f"{name}{suffix} words", [int(line, 16) for line in lines[1:]],
+                         [int(line, 16) for line in tpa_model.image_lines(image)])
+        print(f"  {name}: {len(matrix_defined)} matrix and {len(factor_defined)} factor words defined")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Test the Parana-TPA reference model")
     parser.add_argument("--inject-fault", action="store_true",
@@ -399,6 +462,7 @@ def main():
         ("noise scale", test_noise_scale),
         ("solve 1", test_solve1),
         ("case files", test_case_files),
+        ("store images", test_store_images),
     ]
     passed = 0
     for name, body in groups:

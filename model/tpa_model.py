@@ -360,6 +360,43 @@ def store_words(run):
     return (run.solve1.matrix_store, run.solve1.factor_store, solve2_matrix, solve2_factor)
 
 
+STORE_WORDS = 256
+FACTOR_SCRATCH = range(24, 32)
+
+
+# Build what the host reads from both stores after an adaptation, None where undefined
+def store_images(run, taps):
+    solve1_matrix, solve1_factor, solve2_matrix, solve2_factor = store_words(run)
+    matrix_map, factor_map = solve1_map(taps)
+    matrix = [None] * STORE_WORDS
+    factor = [None] * STORE_WORDS
+
+    # Place the system as built
+    for address in matrix_map.values():
+        matrix[address] = solve1_matrix[address]
+    if not run.solve1.ok:
+        return matrix, factor
+
+    # Place solve 1 factors and solution
+    for address in factor_map.values():
+        factor[address] = solve1_factor[address]
+
+    # Overlay solve 2 and its scratch words
+    for address, word in solve2_matrix.items():
+        matrix[address] = word
+    _, solve2_factor_map = solve2_map()
+    for address in list(solve2_factor_map.values()) + list(FACTOR_SCRATCH):
+        factor[address] = None
+    for address, word in solve2_factor.items():
+        factor[address] = word
+    return matrix, factor
+
+
+# Write a store image as 33-bit hex, bit 32 set on defined words
+def image_lines(image):
+    return [f"{1 << 32 | word:09x}" if word is not None else f"{0:09x}" for word in image]
+
+
 # Hex file helpers
 def read_hex(path):
     values = []

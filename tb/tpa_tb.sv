@@ -582,8 +582,16 @@ module tpa_tb;
     channel.clear_interrupt();
 
     // Read the stores after DONE
-    channel.check_store_open(ADDR_MATRIX + 14'h0, "after DONE");
-    channel.check_store_open(ADDR_FACTOR + 14'h3F0, "after DONE");
+    channel.check_stores("after DONE");
+
+    // Read the stores after failed bins
+    channel.adaptation("bins", 2'b11, adapt_cycles, stall_cycles);
+    channel.check_stores("after failed bins");
+
+    // Read the stores after a failed solve 1
+    channel.adaptation("pattern0011", 2'b11, adapt_cycles, stall_cycles);
+    channel.check_stores("after a failed solve 1");
+
     channel.axi_write(ADDR_CONFIG, 32'h0, OKAY);
     channel.expect_register(ADDR_CONFIG, 32'h0, 32'h3);
   endtask
@@ -602,6 +610,8 @@ module tpa_tb;
       "back_to_back": limit_cycles = 50000;
       "core_reset": limit_cycles = 45000;
       "errors": limit_cycles = 45000;
+      "workload": limit_cycles = 45000;
+      "stores": limit_cycles = 100000;
       default: limit_cycles = 30000;
     endcase
     fork

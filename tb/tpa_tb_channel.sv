@@ -66,6 +66,10 @@ module tpa_tb_channel
   logic [24:0] case_words [0:EXPECT_MAX];
   logic [32:0] case_status [0:0];
 
+  // Store contents after the adaptation, bit 32 set on defined words
+  logic [32:0] case_matrix [0:STORE_WORDS-1];
+  logic [32:0] case_factor [0:STORE_WORDS-1];
+
   // Expected coefficient words
   logic [7:0] expect_index [0:EXPECT_MAX-1];
   logic [15:0] expect_value [0:EXPECT_MAX-1];
@@ -231,7 +235,26 @@ module tpa_tb_channel
     $readmemh(path, case_status);
     if (case_status[0][32]) fail($sformatf("%s has no status line", path));
 
+    load_store_image({case_dir, "/", name, ".mst"}, 0);
+    load_store_image({case_dir, "/", name, ".fst"}, 1);
+
     note($sformatf("case %s loaded, %0d coefficient words, status bits %08h", name, count, case_status[0][31:0]));
+  endfunction
+
+  // Load one store image. The fill value is one that the generator never writes, so a
+  // missing or short file shows as an unusable line.
+  function automatic void load_store_image(string path, bit factor_store);
+    logic [32:0] image [0:STORE_WORDS-1];
+    for (int a = 0; a < STORE_WORDS; a++) image[a] = 33'h0FFFFFFFF;
+    $readmemh(path, image);
+    for (int a = 0; a < STORE_WORDS; a++) begin
+      if (!image[a][32] && image[a][31:0] != 0) begin
+        fail($sformatf("%s has no usable word at line %0d", path, a));
+        break;
+      end
+    end
+    if (factor_store) case_factor = image;
+    else case_matrix = image;
   endfunction
 
   // Build the list of words that the port must deliver
@@ -657,6 +680,37 @@ module tpa_tb_channel
     logic [1:0] response;
     axi_read(address, data, response);
     if (response != OKAY) fail($sformatf("store read %04x %s answered %0d, expected OKAY", address, when, response));
+  endtask
+
+  // Read both stores and compare every defined word with the case
+  task automatic check_stores(string when);
+    logic [13:0] address;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [32:0] expected;
+    int checked [0:1];
+    string store;
+    note($sformatf("reading both stores %s", when));
+    for (int factor_store = 0; factor_store < 2; factor_store++) begin
+      store = factor_store ? "factor" : "matrix";
+      checked[factor_store] = 0;
+      for (int a = 0; a < STORE_WORDS; a++) begin
+        address = (factor_store ? ADDR_FACTOR : ADDR_MATRIX) + 14'(4 * a);
+        expected = factor_store ? case_factor[a] : case_matrix[a];
+        axi_read(address, data, response);
+        if (response != OKAY) begin
+          fail($sformatf("%s store word %0d at %04x %s answered %0d, expected OKAY", store, a, address, when, response));
+        end else if (expected[32]) begin
+          if (data != expected[31:0])
+            fail($sformatf("%s store word %0d at %04x %s reads %08x, expected %08x", store, a, address, when,
+                           data, expected[31:0]));
+          checked[factor_store]++;
+        end
+      end
+    end
+    note($sformatf("%0d store words of %s checked %s (%0d matrix, %0d factor)", checked[0] + checked[1], case_name,
+                   when, checked[0], checked[1]));
+    if (checked[0] == 0) fail($sformatf("no defined matrix store word for %s", case_name));
   endtask
 
   // Send queued sectors

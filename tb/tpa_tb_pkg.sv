@@ -16,6 +16,7 @@ package tpa_tb_pkg;
   localparam logic [13:0] ADDR_BUFFER = 14'h2000;
 
   localparam logic [31:0] ID_BASE = 32'h54504100;
+  localparam int STORE_WORDS = 256;
 
   // Responses
   localparam logic [1:0] OKAY = 2'b00;
