@@ -1,0 +1,101 @@
+# Block flow through detailed placement
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR ?= $(PROJECT_DIR)/build/flow
+VARIANT ?= base
+RUN_DIR := $(BUILD_DIR)/$(VARIANT)
+LOG_DIR := $(RUN_DIR)/logs
+ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/tpa/$(VARIANT)
+SYNTH_NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
+NETLIST ?= $(SYNTH_NETLIST)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+export FLOW_HOME
+export TMPDIR := /tmp
+export RUN_DIR NETLIST
+OPENROAD := openroad -no_init -exit
+
+# The platform's dont-use list plus DFFHQx4, which has no scan twin, and SLVT, which
+# is kept for repair. The platform sets this list itself, so only make's command
+# line can replace it.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_SL
+
+# Inputs of each stage, by content
+RTL_FILES := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+SDC_FILES := $(FLOW_DIR)/constraints/tpa_func.sdc /opt/signoff/sdc.tcl
+COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scripts/open.tcl $(FLOW_DIR)/scripts/util.tcl $(SDC_FILES)
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW_DIR)/config.mk
+FLOORPLAN_INPUTS := $(NETLIST) $(COMMON) $(addprefix $(FLOW_DIR)/scripts/,floorplan.tcl scan_swap.tcl pdn.tcl pins.tcl)
+PLACE_INPUTS := $(RUN_DIR)/2_floorplan.odb $(COMMON) $(addprefix $(FLOW_DIR)/scripts/,place.tcl scan_stitch.tcl)
+REPAIR_INPUTS := $(RUN_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/scripts/repair.tcl
+DETAIL_INPUTS := $(RUN_DIR)/4_repair.odb $(COMMON) $(FLOW_DIR)/scripts/detail_place.tcl
+
+.PHONY: all synth floorplan place repair detail ci check clean FORCE
+all: detail
+
+# Stamp a stage's inputs
+# A stamp is rewritten only when the checksums differ, so a stage reruns when the
+# content of an input changes and never for a date alone.
+$(RUN_DIR)/%.sum: FORCE
+	@mkdir -p $(LOG_DIR)
+	@md5sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(RUN_DIR)/floorplan.sum: $(NETLIST)
+$(RUN_DIR)/place.sum: $(RUN_DIR)/2_floorplan.odb
+$(RUN_DIR)/repair.sum: $(RUN_DIR)/3_place.odb
+$(RUN_DIR)/detail.sum: $(RUN_DIR)/4_repair.odb
+
+# Synthesize with ORFS
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(RUN_DIR)/synth.sum
+	@echo "tpa: synthesis"
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	  WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=$(VARIANT) clean_synth
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	  WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=$(VARIANT) \
+	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth 2>&1 | tee $(LOG_DIR)/synth.log
+	@touch $@
+
+# Floorplan, pins, taps, power grid and scan flops
+floorplan: $(RUN_DIR)/2_floorplan.odb
+$(RUN_DIR)/2_floorplan.odb: $(RUN_DIR)/floorplan.sum
+	@rm -f $(RUN_DIR)/figures.txt
+	$(OPENROAD) $(FLOW_DIR)/scripts/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log
+	@test -s $@ -a $@ -nt $<
+
+# Timing-driven global placement and scan stitching
+place: $(RUN_DIR)/3_place.odb
+$(RUN_DIR)/3_place.odb: $(RUN_DIR)/place.sum
+	$(OPENROAD) $(FLOW_DIR)/scripts/place.tcl 2>&1 | tee $(LOG_DIR)/place.log
+	@test -s $@ -a $@ -nt $<
+
+# Design and setup repair
+repair: $(RUN_DIR)/4_repair.odb
+$(RUN_DIR)/4_repair.odb: $(RUN_DIR)/repair.sum
+	$(OPENROAD) $(FLOW_DIR)/scripts/repair.tcl 2>&1 | tee $(LOG_DIR)/repair.log
+	@test -s $@ -a $@ -nt $<
+
+# Detailed placement
+detail: $(RUN_DIR)/5_detail.odb
+$(RUN_DIR)/5_detail.odb: $(RUN_DIR)/detail.sum
+	$(OPENROAD) $(FLOW_DIR)/scripts/detail_place.tcl 2>&1 | tee $(LOG_DIR)/detail.log
+	@test -s $@ -a $@ -nt $<
+
+# Continuous integration through global placement
+# Any STA warning while the constraints are read fails the run, such as a query that
+# matches nothing.
+ci: $(RUN_DIR)/3_place.odb
+	MODE=func $(OPENROAD) $(FLOW_DIR)/scripts/ci_check.tcl 2>&1 | tee $(LOG_DIR)/ci_func.log
+	MODE=scan_shift $(OPENROAD) $(FLOW_DIR)/scripts/ci_check.tcl 2>&1 | tee $(LOG_DIR)/ci_scan_shift.log
+	! grep -H "WARNING STA-" $(LOG_DIR)/ci_func.log $(LOG_DIR)/ci_scan_shift.log
+	$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+# Floorplan and scan targets on the latest database
+check:
+	$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(RUN_DIR)

@@ -1,0 +1,38 @@
+# Flow settings by stage
+
+# Every stage
+set thread_count 4
+set signal_layers M2-M7
+set clock_layers M4-M7
+set corner_vts {LVT SLVT}
+
+# Floorplan
+set core_utilization 0.53
+set core_aspect 1.35
+set core_margin_x 1.728
+set core_margin_y 1.620
+set bank_channel 14.0
+set bank_corridor 10.0
+set store_gap 12.0
+set macro_halo 2.0
+
+# Reserved M7 tracks
+# The top routes its host-interface buses on every third M7 track, counted from
+# the block's origin, so the width is kept a multiple of three track pitches.
+set reserved_layer M7
+set reserved_every 3
+set width_grid 1.728
+
+# Power grid
+set rail_pitch 0.54
+set strap_pitch_m5 2.16
+set strap_pitch_m6 4.32
+set strap_pitch_m7 4.608
+set strap_pitch_m8 9.216
+
+# Global placement
+set place_density 0.62
+
+# Scan
+set chain_count 8
+set axi_chains {7}
