@@ -2,13 +2,14 @@
 Parana-TPA design review
 =========================
 
-The plan of the block was reviewed before design work by reviewers who had no
-part in it and saw only the requirements and the plan. They worked concrete
-cases through it and reported only faults that they could show with a failing
-case (R1 to R14). A second review of the fixed plan found four more cases (S1
-to S4). Each fix is part of *Parana-TPA specification* or *Parana-TPA
-interface*. The last column names the testbench run, model test or sign-off
-run that covers the case. Serious findings come first.
+The specification of the block was reviewed before design work by reviewers
+who had no part in it and saw only the requirements and the specification.
+They worked concrete cases through it and reported only faults that they could
+show with a failing case (R1 to R14). A second review of the fixed
+specification found four more cases (S1 to S4). Each fix is part of
+*Parana-TPA specification* or *Parana-TPA interface*. The last column names the
+testbench run, model test or sign-off run that covers the case, and says where
+that check does not exist yet. Serious findings come first.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +23,7 @@ run that covers the case. Serious findings come first.
    * - R1
      - serious
      - The kit's SRAM models store the new data ORed into the old word. The
-       first sector after reset is written into unknown rows, so all 43
+       first sector after reset is written into unknown rows, so all 39
        coefficients come out unknown, and a second sector merges with the
        first (0x85 and then 0x3A store 0xBF).
      - The testbench uses a model of each macro with the kit's read timing
@@ -123,9 +124,11 @@ run that covers the case. Serious findings come first.
      - Settled by phase. The stores are free only in PHASE 0 and 1, and a
        store read in another phase gets SLVERR and data 0 at once. Internal
        accesses do not wait.
-     - Bench run stores: store reads during solve 1, pass 2 and solve 2
-       (SLVERR, data 0) and after the adaptation (OKAY), and a read and a
-       write of one register in the same cycle.
+     - Bench run stores: store reads in PHASE 1 (OKAY) and in PHASE 2 to 5
+       (SLVERR, data 0). After a passing adaptation, after failed bins and
+       after a failed solve 1, both stores are read and checked word by word
+       against the model. The run also reads and writes one register in the
+       same cycle.
    * - S2
      - serious
      - The skew between ``clk`` and ``axi_clk`` at the instance pins was
@@ -133,24 +136,27 @@ run that covers the case. Serious findings come first.
      - At most 25 ps of skew at the block's pins. The block's SDC adds 25 ps
        to the inter-clock uncertainty (55 ps setup, 33 ps hold), and the top
        balances its trees to it.
-     - Timing check of ``signoff run`` at the block, and the flat timing
-       script across both levels.
+     - Timing check of ``signoff run`` at the block, which times the
+       crossings with the 25 ps allowance. The balance of the top's trees and
+       the flat timing script across both levels are not built yet.
    * - S3
      - serious
      - A singular system or an empty covariance bin had no defined outcome.
      - Pivot test in solve 1 and solve 2. A failed solve 1 writes no word and
        sets SOLVE_ERROR. A failed bin writes none of its words and sets its
        BIN_ERROR bit. The adaptation ends with DONE and the interrupt.
-     - Bench run errors with the zero, constant and pattern0011 sectors.
+     - Bench run errors with the zero, constant and pattern0011 sectors,
+       which checks the written words, SOLVE_ERROR, BIN_ERROR, DONE and the
+       interrupt.
    * - S4
      - serious
      - A one-cycle core reset could fall between two ``axi_clk`` edges. The
        AXI domain would not see it and a host read in flight would hang.
      - The synchronized core reset is stretched to at least two ``clk``
        cycles.
-     - Bench run core_reset: a one-cycle ``rst_n`` pulse at each
-       ``axi_clk`` phase with a buffer read in flight. The read ends with
-       SLVERR and the next read works.
+     - Bench run core_reset: one-cycle ``rst_n`` pulses at both ``axi_clk``
+       phases, each with a buffer read in flight. The read ends with SLVERR
+       and the next read works.
    * - R5
      - minor
      - Bank rotation alone does not keep the capture and the pass apart. If
@@ -172,10 +178,11 @@ run that covers the case. Serious findings come first.
      - Cells were planned at 0.092 um2 on average, the area of a NAND2. This
        datapath averages 0.11 to 0.12 um2, so a 155 x 115 um core would start
        at 58 to 61%.
-     - About 7,200 um2 of cells and a core of about 165 x 122 um, set from
-       the first synthesis.
-     - Area of the first synthesis and utilization of the floorplan, in the
-       run table.
+     - The floorplan stage sizes the core from the synthesized cell area at
+       53%. The synthesis at 12 taps averages 0.118 um2 per cell and gives a
+       core of 196.99 x 145.53 um.
+     - Floorplan check script in CI, which holds the utilization at
+       floorplan to 53% within one point.
    * - R14
      - minor
      - The broadcast net plus a one-stage 7 x 16 multiply comes to about

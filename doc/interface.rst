@@ -7,7 +7,7 @@ calibration sector on ``clk``. The coefficient port delivers the results on
 ``clk`` with a valid/ready handshake. An AXI4-Lite slave on ``axi_clk`` holds
 the registers, the interrupt and read-only windows onto the buffer and the two
 stores. The arithmetic behind the results is given in *Parana-TPA
-specification*, and sizes below are quoted for the block as built (TAPS = 16).
+specification*, and sizes below are quoted for the block as built (TAPS = 12).
 
 Ports
 =====
@@ -212,7 +212,7 @@ Addresses are byte offsets in the 16 KiB window of ``s_axi_awaddr`` and
    * - 0x000
      - ID
      - RO
-     - 0x54504110
+     - 0x5450410C
      - 0x54504100 + TAPS.
    * - 0x004
      - CONTROL
@@ -465,7 +465,7 @@ Each word is delivered once, in the order below.
      - Q1.15
      - As above.
 
-The equalizer and target words (19 at TAPS = 16) are written in index order
+The equalizer and target words (15 at TAPS = 12) are written in index order
 while pass 2 runs. The predictor words follow after solve 2, bin 0 to 7 and
 P1, P2, NS within a bin. The two groups do not interleave. The leading target
 tap G_0 is fixed at 1.0 and is not written. A slow receiver lengthens the

@@ -12,11 +12,12 @@ coefficient port. The block is a hard macro in ASAP7, closed at 1.0 GHz at the
 SS corner (0.63 V, 100 C), and the controller places it twice, once for each
 actuator.
 
-The block is built with TAPS = 16 equalizer taps (``tpa_pkg::TAPS``, legal
-range 12 to 18). Sizes that depend on the tap count are given below as formulas
+The block is built with TAPS = 12 equalizer taps (``tpa_pkg::TAPS``, legal
+range 12 to 18). The value was set after the first synthesis, as explained in
+section Units. Sizes that depend on the tap count are given below as formulas
 in TAPS, so that you can work out the sizes of any legal tap count, and the
-values quoted at 16 taps follow from that one setting. The
-ports and registers are specified in *Parana-TPA interface*.
+values quoted at 12 taps follow from that one setting. The ports and registers
+are specified in *Parana-TPA interface*.
 
 Data and sizes
 ==============
@@ -43,22 +44,22 @@ The parameters derived from TAPS are listed below.
 
    * - Name
      - Definition
-     - At 16 taps
+     - At 12 taps
    * - ``NUNK``
      - TAPS + 3, unknowns of solve 1
-     - 19
+     - 15
    * - ``DELAY``
      - TAPS / 2 (integer division), the decision delay
-     - 8
+     - 6
    * - ``MAP_WORDS``
      - NUNK (NUNK + 1) / 2 + NUNK, store words of solve 1
-     - 209
+     - 135 (120 + 15)
    * - Equalizer and target words
      - TAPS + 3
-     - 19
+     - 15
    * - Coefficient words in all
      - TAPS + 3 + 24
-     - 43
+     - 39
 
 Operation
 =========
@@ -216,7 +217,7 @@ refused read. Each stalled cycle delays the pass by one cycle and changes no
 result.
 
 The freeze acts through the enables of the clock gates that clock the lag
-array and the error unit (about one gate for 32 flops, about 150 gates in all),
+array and the error unit (about one gate for 32 flops, 157 gates at 12 taps),
 not through flop enables. Neither ``stall_q`` nor the broadcast register is
 pipelined or duplicated, because the accumulators and the read pointer must
 freeze in the same cycle. The broadcast register is 64 bits wide and carries the
@@ -313,6 +314,10 @@ nearest with ties to even, the rule that the FFT_RT_Core paper applies to its
 arithmetic and to its format conversions ([FFT_RT_Core]_, section III.D). All
 other operations are defined through the multiply-add.
 
+The multiply-add has an operand register followed by five pipeline stages. It
+accepts a new operation in every cycle, and an operation that needs the result
+of the one before can issue six cycles after it.
+
 * mul(a, b) is fma(a, b, -0.0), which keeps the sign of the product also when
   it is zero.
 * A negated operand (written -a) has its sign bit flipped. Negation is exact
@@ -352,6 +357,15 @@ iteration computes, in this order:
 #. y = mul(y, u)
 
 The result is y after the second iteration.
+
+.. note::
+
+   The rule is exact as specified, but it is inaccurate at the ends of the
+   range. When E is 1, h = mul(x, 0.5) flushes to zero, and when x is 2^126 or
+   more, the square t = mul(y, y) flushes. The result can then be off by up to
+   about +126% or -43% (rsqrt(2^-126) gives 2.07e19 instead of 9.22e18). The
+   result is accurate for E from 2 to 252. The pivots of solve 1 and the
+   variances of solve 2 lie far inside this range.
 
 Factorization and substitutions
 -------------------------------
@@ -408,7 +422,10 @@ After solve 1 the taps are loaded into the lag array (F_i) and the error unit
 (G_1 to G_3), and pass 2 reads the buffer again from word 0, starting the cycle
 after the sequencer starts it. Pass 2 has no capture to wait for, so only host
 reads can stall it. The lag array now works as the new equalizer. Each lag cell
-multiplies the broadcast sample by its tap F_l.
+multiplies the broadcast sample by its tap F_l. The accumulators of the lag
+cells hold the partial sums of this transposed equalizer, so the clear of the
+lag array (``lag_clear``) at the start of pass 2 clears R. The
+cross-correlators and bit autocorrelators keep C and B through the pass.
 
 For each position k the error unit forms:
 
@@ -531,9 +548,9 @@ Throughput
 
 The specification's limit is 24,000 ``clk`` cycles from the first captured
 pair to the last coefficient accepted, at 16 taps without stalls and with
-``coef_ready`` held high. The budget is derived below. Its figures are planned
-values until the workload run of the testbench measures ADAPT_CYCLES, and the
-two solve figures are the least certain.
+``coef_ready`` held high. The budget below is derived at 16 taps. The two solve
+figures are measured by the solver's unit testbench at 16 taps, and the other
+phases follow from the schedule.
 
 .. list-table::
    :header-rows: 1
@@ -550,37 +567,71 @@ two solve figures are the least certain.
      - 1,024 words at four cycles each, plus 14 cycles of port register, read,
        multiplier and accumulator pipeline.
    * - Solve 1
-     - 9,000
-     - Estimate. About 2,050 FP32 operations at 19 unknowns, at four cycles
-       for each dependent operation.
+     - 5,800
+     - Measured. About 2,050 FP32 operations at 19 unknowns.
    * - Pass 2
      - 4,122
      - 4,096 cycles, plus 26 cycles of tap load and pipeline. The 19
        equalizer and target words are written during the pass.
    * - Solve 2
-     - 2,000
-     - Estimate. About 50 operations per bin, eight bins.
+     - 1,512
+     - Measured. About 50 operations per bin, eight bins.
    * - Final writes
      - 100
      - 24 words at one per cycle, plus the port and the end of the adaptation.
    * - Total
-     - 19,332
-     - 4,668 cycles (19%) below the limit.
+     - 15,644
+     - 8,356 cycles (35%) below the limit.
 
 The operation count of solve 1 is 1,140 multiply-adds and 171 multiplies in the
 factorization, 19 reciprocal square roots of 7 operations each, 380 operations
-in the two substitutions, 209 conversions and 19 quantizations. At four cycles
-each, without any interleaving of chains, they take about 8,200 cycles, and
-the remainder of the 9,000 covers store reads and sequencing. A slow
-coefficient consumer or stalls lengthen the adaptation but change no result.
+in the two substitutions, 209 conversions and 19 quantizations. Because a
+dependent operation issues six cycles after the one before, these operations
+would take about 12,300 cycles one chain after another. The solver issues the
+conversions one per cycle and runs up to five rows of a column of the
+factorization in lockstep, which brings solve 1 down to 5,800 cycles. The
+factorization grows with the cube of NUNK, and solve 1 takes 7,128 cycles at
+18 taps, so the largest legal tap count also stays well below the limit.
+
+The workload run of the block's testbench measures ADAPT_CYCLES on an unstalled
+sector with ``coef_ready`` held high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - Taps
+     - ADAPT_CYCLES
+     - Below the limit
+     - Run
+   * - 12
+     - 13,346
+     - 10,654 (44%)
+     - Signoff bench run of commit ab0a8da, as built.
+   * - 16
+     - 15,526
+     - 8,474 (35%)
+     - Workload run at TAPS 16, before TAPS was set to 12.
+
+A slow coefficient consumer or stalls lengthen the adaptation but change no
+result.
 
 Units
 =====
 
-The cell counts are estimates after synthesis at 16 taps. One lag cell costs
-about 1,300 cells, so 12 taps give a block of about 45,000 cells and 18 taps
-about 53,000. TAPS is set from the first synthesis to the value whose block is
-nearest 50,000 cells.
+The block was first sized at about 50,000 cells, with about 1,300 cells for
+each lag cell. The first synthesis at 16 taps (ORFS, hierarchical Yosys
+synthesis with the block's flow settings, ASAP7 LVT, without the kit's adder
+map) reported 106,159 cells in the hierarchy at the top, and the flow's
+floorplan stage at 16 taps counted 115,870 cells. The lag array and the error
+unit came out at more than twice their estimates, because a lag cell costs
+about 2,400 to 3,500 cells. Every accepted tap count (12 to 18) therefore gives
+a block above 50,000 cells, and TAPS was set to 12, the value nearest. The
+planned size of the block was corrected to the measured one at that point, and
+the function of the block was left as it is.
+
+The table gives the cells of each unit in the synthesis at 12 taps (ORFS, RTL
+of commit ab0a8da), each count including the modules below the unit.
 
 .. list-table::
    :header-rows: 1
@@ -590,45 +641,50 @@ nearest 50,000 cells.
      - Function
      - Cells
    * - ``tpa``
-     - Block top, wiring only.
-     - 0
+     - Block top, wiring and port buffers.
+     - 9
    * - ``tpa_axi``
      - AXI4-Lite slave, register file, interrupt and host reads of the buffer
        and stores (``axi_clk`` domain).
-     - 1,800
+     - 467
    * - ``tpa_sequencer``
      - Phase control, adaptation and stall counters, status.
-     - 500
+     - 722
    * - ``tpa_capture``
      - Sample port registers and packing of eight pairs into a word.
-     - 400
+     - 521
    * - ``tpa_buffer``
      - Four banks, bank arbitration, read pointer, ``stall_q``, broadcast
        register and host read-data register.
-     - 1,500
+     - 1,820
    * - ``tpa_lag_array``
      - Delay lines, TAPS lag cells (two 7 x 16 multipliers, product registers
        and a 32-bit accumulator each), TAPS + 3 cross-correlators and three bit
        autocorrelators.
-     - 21,800
+     - 44,419
    * - ``tpa_error_unit``
      - Target filter, error, bin select, six multipliers, 48 covariance
        accumulators and eight 14-bit bin counters.
-     - 12,900
+     - 36,084
    * - ``tpa_solver``
-     - FP32 multiply-add pipeline (four stages), int32 conversion, seed table,
-       quantizer and microsequencer.
-     - 11,000
+     - FP32 multiply-add (operand register and five pipeline stages), int32
+       conversion, seed table, quantizer and microsequencer.
+     - 13,805
    * - ``tpa_coef_port``
      - Coefficient output register with a two-entry skid buffer.
-     - 300
+     - 385
    * - Wrappers
-     - ``tpa_buffer_ram``, ``tpa_store_ram``, ``tpa_clock_gate`` and
-       ``tpa_reset_sync``.
-     - about 150 clock gates
+     - Two ``tpa_reset_sync`` and the two ``tpa_store_ram`` macros. The
+       ``tpa_buffer_ram`` banks and the 160 ``tpa_clock_gate`` cells are
+       counted in their units.
+     - 18
    * - Total
      -
-     - about 50,000
+     - 98,250
+
+The counts include the six SRAM macros as one cell each. The standard cells
+have an area of 11,596 um2 in the synthesis report, 0.118 um2 per cell on
+average.
 
 The multipliers of the lag array take two pipeline stages, because a broadcast
 net across the array followed by a one-stage 7 x 16 multiply comes to about
@@ -653,20 +709,26 @@ Memories
    * - ``u_matrix_store``
      - fakeram7_256x32
      - 256 x 32
-     - In solve 1, the lower triangle of A and r (209 words at 16 taps).
+     - In solve 1, the lower triangle of A and r (135 words at 12 taps).
        In solve 2, the 48 bin sums and 8 counts in words 0 to 55.
    * - ``u_factor_store``
      - fakeram7_256x32
      - 256 x 32
-     - In solve 1, L with reciprocal pivots and the solution vector (209
-       words at 16 taps). In solve 2, the 24 bin results in words 0 to 23.
+     - In solve 1, L with reciprocal pivots and the solution vector (135
+       words at 12 taps). In solve 2, the 24 bin results in words 0 to 23
+       and intermediate values in words 24 to 31.
 
-Solve 2 overwrites only the low words of each store, so after an adaptation the
-words above them still hold the solve-1 data. The macros are single-port with
-a registered read (data valid in the cycle after the read) and a plain word
-write. The kit's Verilog models OR the written data into the old word, so the
-testbench uses a model of each macro with the kit's read timing and a plain
-write.
+Solve 2 overwrites words 0 to 55 of the matrix store and words 0 to 31 of the
+factor store, so after an adaptation the words above them still hold the
+solve-1 data. Factor words 24 to 31 hold intermediate values of solve 2 and are
+undefined after an adaptation, as are the three words of a failed bin. What
+you read from each store after an adaptation is listed in *Parana-TPA
+interface*, section Buffer and store reads.
+
+The macros are single-port with a registered read (data valid in the cycle
+after the read) and a plain word write. The kit's Verilog models OR the
+written data into the old word, so the testbench uses a model of each macro
+with the kit's read timing and a plain write.
 
 The macros have a typical-only Liberty view with a clock-to-output delay of
 218 ps. Their timing carries a 10% derate, and the figures that rest on them
@@ -744,37 +806,53 @@ Floorplan
 Outline
 -------
 
-The core outline follows from the macro area, the cell area and the starting
-utilization of 53%.
+The core outline follows from the synthesized cell area, the macro area and
+the starting utilization of 53%. The floorplan stage of the flow measures both
+areas in the synthesized netlist and sizes the core to (cells + macros) / 0.53
+at an aspect ratio of 1.35. It rounds the height up to whole rows of 0.270 um
+and the width up to a multiple of 1.728 um, which is a whole number of sites
+and of 0.192 um M7 track groups. The die adds a margin of 1.728 um on the west
+and east sides and 1.620 um on the south and north sides.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 38 28
 
    * - Item
      - Derivation
-     - Area
+     - Result
    * - Four buffer banks
      - 4 x 16.72 um x 42.00 um
      - 2,809 um2
    * - Two stores
      - 2 x 8.36 um x 42.00 um
      - 702 um2
-   * - Macros
-     -
-     - 3,511 um2
-   * - Standard cells (estimate)
-     - 50,000 cells at 0.11 to 0.12 um2, plus 20% for buffering and clock
-       tree
-     - 7,200 um2
-   * - Core at 53%
-     - (3,511 + 7,200) / 0.53
-     - 20,210 um2
+   * - Standard cells
+     - Synthesis at 12 taps
+     - 11,596 um2
+   * - Core area at 53%
+     - (11,596 + 3,511) / 0.53
+     - 28,505 um2
+   * - Core height
+     - sqrt(28,505 / 1.35), rounded up to 539 rows
+     - 145.53 um
+   * - Core width
+     - 28,505 / 145.53, rounded up to 114 x 1.728 um
+     - 196.99 um
+   * - Core
+     - 196.99 um x 145.53 um, aspect ratio 1.354
+     - 28,668 um2 (52.7%)
+   * - Die
+     - Core plus margins
+     - 200.45 um x 148.77 um
 
-The adder-heavy datapath averages 0.11 to 0.12 um2 per cell, well above the
-area of a NAND2. A core of 165 um x 122 um (20,130 um2) has an aspect ratio of
-1.35, within the specification's range of 1:1 to 1.5:1. The outline is fixed
-from the area of the first synthesis.
+The outline in the table is computed by this rule from the synthesis at 12
+taps. The floorplan stage of the flow has not yet been run at 12 taps, so its
+own figure can differ slightly, because it reads the cell areas from the
+library's physical views. Its first trial, at 16 taps (floorplan stage of the
+flow, 13,253 um2 of cells), gave a core of 207.36 um x 153.09 um with an aspect
+ratio of 1.354. Both outlines are within the specification's range of 1:1 to
+1.5:1. The outline is frozen together with the RTL.
 
 Placement
 ---------
@@ -785,7 +863,8 @@ Data flows from west to east.
   pins face east. Banks 2 and 3 stand in a second column with their pins facing
   west. The 14 um channel between the columns holds the capture packer, the
   bank arbitration, the read multiplexer and the broadcast register. Each column
-  is 2 x 42 um high plus a 10 um corridor at mid-height, 94 um of the 122 um.
+  is 2 x 42 um high plus a 10 um corridor at mid-height, 94 um of the 145.53 um
+  core height.
 * The corridor brings the sample pins in from the west edge and takes the
   broadcast and stall nets out to the east.
 * The lag array fills the centre, east of the buffer cluster and centred on the
@@ -827,7 +906,7 @@ Pins
 
 The north edge carries the AXI channels (16 pins for AW, 38 for W, 4 for B,
 16 for AR and 36 for R) with ``irq``, ``axi_clk`` and ``axi_aresetn``, that is
-113 pins on 165 um.
+113 pins on a core width of 196.99 um.
 
 Layers
 ------
@@ -853,8 +932,9 @@ The specification's static IR drop limit of 3% per rail is shared between the
 levels because their drops add. The block gets 1.0%, fed only where the top's
 M9 straps cross its M8 pins, and the top gets 2.0%, fed at bumps no more than
 50 um apart. The IR analysis assumes 3 mW for each 256 x 64 macro and 2 mW for
-each 256 x 32 macro, 16 mW in all, and about 15 mW for the logic at TT and full
-activity. About 31 mW on 0.020 mm2 is 1.5 W/mm2. These power figures are
+each 256 x 32 macro, 16 mW in all. The logic is taken at 0.3 uW per cell at TT
+and full activity, about 30 mW for the 98,250 cells of the synthesis at 12
+taps. About 46 mW on the 0.0287 mm2 core is 1.6 W/mm2. These power figures are
 estimates.
 
 Standard cells are LVT. SLVT is used only where timing repair needs it, and
