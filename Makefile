@@ -6,10 +6,10 @@ export TMPDIR := /tmp
 
 PLACED := build/flow/base/3_place.odb
 
-.PHONY: ci cases model-test units bench xcheck function function-dual flow-ci early early-dual synth floorplan place repair detail
+.PHONY: ci cases model-test map-size units bench xcheck function function-dual flow-ci early early-dual synth floorplan place repair detail
 
 # Run everything that continuous integration runs
-ci: model-test function function-dual xcheck flow-ci early early-dual
+ci: model-test map-size function function-dual xcheck flow-ci early early-dual
 
 # Regenerate the test sectors from the model
 cases:
@@ -18,6 +18,10 @@ cases:
 # Check the model
 model-test:
 	python3 model/test_model.py
+
+# Elaborate at TAPS 12 and 18, and see the store map check stop TAPS 20
+map-size:
+	scripts/check_map_size.sh
 
 # Run the unit benches
 units:

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at SS (0.63 V, 100 C)
+with 5% OCV, 30 ps setup uncertainty, scan flops and clock gates in, and ideal
+clocks until a tree is built. Cell area excludes the six SRAMs. The record of a
+run is the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit of the RTL
+     - Stage reached
+     - clk WNS / TNS (ps)
+     - axi_clk WNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells / area (um2)
+   * - `first_synthesis`_ (TAPS 16, then 12)
+     - working tree before 43ca724, then ab0a8da
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 148,692 / 17,198 at TAPS 16; 98,250 / 11,596 at TAPS 12
+   * - `placement_taps16`_
+     - working tree between c2ed22c and ab0a8da
+     - detailed placement
+     - -4.6 / -5.2
+     - +455.3
+     - not timed
+     - 0 congested gcells
+     - not run
+     - 116,511 / 14,097
+   * - `error_unit_loop`_ (unit trial)
+     - ab0a8da
+     - trial placement and repair
+     - loop 953 ps of about 955
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 19,929 (error unit alone)
+   * - `function_checks`_
+     - b15369d
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+.. _first_synthesis: first_synthesis.rst
+.. _placement_taps16: placement_taps16.rst
+.. _error_unit_loop: error_unit_loop.rst
+.. _function_checks: function_checks.rst
