@@ -236,10 +236,8 @@ module tpa_dual_tb;
     rst_n = 1;
     channel0.checking = 1;
     channel1.checking = 1;
-    fork
-      wait_core_running(0);
-      wait_core_running(1);
-    join
+    wait_core_running(0);
+    wait_core_running(1);
   endtask
 
   // Adapt both channels at once
