@@ -10,6 +10,7 @@
     "rtl/tpa_clock_gate.sv",
     "rtl/tpa_coef_port.sv",
     "rtl/tpa_error_unit.sv",
+    "rtl/tpa_error_unit_accumulate.sv",
     "rtl/tpa_error_unit_bin.sv",
     "rtl/tpa_error_unit_error.sv",
     "rtl/tpa_lag_array.sv",

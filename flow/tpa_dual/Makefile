@@ -42,7 +42,7 @@ early: $(NETLIST)
 # Sources and testbench
 function:
 	@echo "tpa_dual: lock, design and bench"
-	cd $(PROJECT_DIR) && signoff run signoff/tpa_dual.toml --only lock,design,bench
+	cd $(PROJECT_DIR) && signoff run signoff/tpa_dual.toml --only lock,design,bench,mutants
 
 # Continuous integration, both runs even when one fails
 ci:
