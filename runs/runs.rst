@@ -36,6 +36,15 @@ run is the file named in the first column.
      - 0 congested gcells
      - not run
      - 116,511 / 14,097
+   * - `placement_taps12`_
+     - ab0a8da
+     - detailed placement
+     - -2.2 / -2.8
+     - +377.2
+     - not timed
+     - 0 congested gcells
+     - not run
+     - 102,364 / 12,397
    * - `error_unit_loop`_ (unit trial)
      - ab0a8da
      - trial placement and repair
@@ -57,5 +66,6 @@ run is the file named in the first column.
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement_taps16: placement_taps16.rst
+.. _placement_taps12: placement_taps12.rst
 .. _error_unit_loop: error_unit_loop.rst
 .. _function_checks: function_checks.rst

@@ -11,8 +11,10 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Misc/Detailed view" visible true
+gui::set_display_controls "Misc/Module view" visible true
 
-# Size the picture at about 500 pixels across the die height
+# Size the picture at about 360 pixels across the die height
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 500.0}] $::picture
+save_image -resolution [expr {$height / 360.0}] $::picture
 exit
