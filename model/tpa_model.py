@@ -397,7 +397,7 @@ def image_lines(image):
     return [f"{1 << 32 | word:09x}" if word is not None else f"{0:09x}" for word in image]
 
 
-# Hex file helpers
+# Hex files
 def read_hex(path):
     values = []
     with open(path) as handle:
