@@ -6,10 +6,10 @@ export TMPDIR := /tmp
 
 PLACED := build/flow/base/3_place.odb
 
-.PHONY: ci cases model-test map-size units bench xcheck function function-dual flow-ci early early-dual synth floorplan place repair detail
+.PHONY: ci size cases model-test map-size units bench xcheck function function-dual flow-ci early early-dual synth floorplan place repair detail
 
 # Run everything that continuous integration runs
-ci: model-test map-size function function-dual xcheck flow-ci early early-dual
+ci: model-test map-size function function-dual xcheck flow-ci size early early-dual
 
 # Regenerate the test sectors from the model
 cases:
@@ -48,6 +48,10 @@ function-dual:
 # Run the block's flow through global placement with its checks
 flow-ci:
 	$(MAKE) -C flow ci
+
+# Hold the synthesized netlist to the planned size
+size: flow-ci
+	signoff run signoff/tpa.toml --only size --out build/signoff/tpa.size
 
 # Hold the constraints and taps to the limits before routing
 early: flow-ci

@@ -2,7 +2,7 @@ include = "signoff/tpa.limits.toml"
 design = "designs/tpa.json"
 
 [files]
-synth = "build/flow/results/asap7/tpa/base/1_2_yosys.v"
+synth = "build/flow/orfs/results/asap7/tpa/base/1_2_yosys.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
