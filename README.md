@@ -30,11 +30,11 @@ are done. The clock trees, routing, GDS and the whole sign-off run are not, so
 | Adaptation cycles without stalls | at most 24,000 | 13,346 | signoff bench (workload), b15369d |
 | Core clock at SS, placed, ideal clocks | WNS no worse than -50 ps before the tree | -2.2 ps (TNS -2.8 ps) | [placement_taps12](runs/placement_taps12.rst), ab0a8da |
 | AXI clock at SS, placed | met | +377.2 ps | [placement_taps12](runs/placement_taps12.rst), ab0a8da |
-| Cells | planned about 50,000 | 98,250 at synthesis, TAPS 12 (planned size corrected) | [first_synthesis](runs/first_synthesis.rst), ab0a8da |
+| Cells | planned about 50,000 | 98,244 at synthesis, TAPS 12 (planned size corrected); signoff size passes | [first_synthesis](runs/first_synthesis.rst), signoff size on 4cce128 |
 | Outline | aspect 1:1 to 1.5:1 at 53% | 196.992 x 145.530 um core, 1.354, 52.7% | [placement_taps12](runs/placement_taps12.rst) |
 | SLVT share | at most 28% | 0.7% after placement repair | [placement_taps12](runs/placement_taps12.rst) |
 | Pin edges, reserved M7 tracks, chains | as specified | pass (194 ports, 1,044 tracks, 8 chains) | scripts/check_floorplan.tcl on the placed database |
-| Coverage | 90% lines and branches | 98.5% and 97.5% | signoff coverage, ab0a8da |
+| Coverage | 90% lines and branches | 98.5% and 97.5% | signoff coverage, fc6c1ff |
 | Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | [function_checks](runs/function_checks.rst), b15369d |
 | Setup and hold at SS and FF after routing | met | not run | |
 | Static IR drop | 1.0% per rail in the block | not run | |
@@ -50,8 +50,9 @@ are done. The clock trees, routing, GDS and the whole sign-off run are not, so
   because no region constrains the units.
 - The FMA's stage-1 product and the pass select into every lag cell are the
   worst placed paths, with no margin left for clock skew.
-- CI takes about an hour, against the aim of 20 minutes, mostly in synthesis
-  and timing-driven global placement of 100,000 cells.
+- CI takes 51 minutes (clean run of commit 4cce128), against the aim of 20
+  minutes, mostly in synthesis and timing-driven global placement of 100,000
+  cells.
 - The top's tree balance with the blocks and the flat timing across both
   levels, which hold the 25 ps clk/axi_clk skew allowance, are not built.
 
