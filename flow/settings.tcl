@@ -33,6 +33,15 @@ set strap_pitch_m8 9.216
 # Global placement
 set place_density 0.62
 
+# Unit bands
+# The units after the first are seeded in full-height bands, the last ending
+# band_store_gap short of the stores. Bands are sized below place_density because
+# the placer inflates each cell by about a tenth for its pin density.
+set unit_order {u_lag_array u_error_unit u_solver}
+set band_density 0.50
+set band_store_gap 4.0
+set band_seed_overflow 0.70
+
 # Scan
 set chain_count 8
 set axi_chains {7}

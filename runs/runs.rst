@@ -45,6 +45,15 @@ run is the file named in the first column.
      - 0 congested gcells
      - not run
      - 102,364 / 12,397
+   * - `placement_bands`_
+     - ab0a8da
+     - detailed placement
+     - 0.0 / 0.0
+     - +398.2
+     - not timed
+     - 0 congested gcells
+     - not run
+     - 100,497 / 12,249
    * - `error_unit_loop`_ (unit trial)
      - ab0a8da
      - trial placement and repair
@@ -67,5 +76,6 @@ run is the file named in the first column.
 .. _first_synthesis: first_synthesis.rst
 .. _placement_taps16: placement_taps16.rst
 .. _placement_taps12: placement_taps12.rst
+.. _placement_bands: placement_bands.rst
 .. _error_unit_loop: error_unit_loop.rst
 .. _function_checks: function_checks.rst

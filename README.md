@@ -10,7 +10,7 @@ noise scale for each bin. The results leave on a valid/ready coefficient port,
 and the host controls the block over AXI4-Lite. The block is a hard macro in
 ASAP7 for 1.0 GHz at the slow corner, and the top `tpa_dual` places it twice.
 
-![Placed block, coloured by unit](runs/placement_taps12.png)
+![Placed block, coloured by unit](runs/placement_bands.png)
 
 The block is built with 12 equalizer taps (`rtl/tpa_pkg.sv`). The
 specification is in [doc/specification.rst](doc/specification.rst), the ports
@@ -28,11 +28,11 @@ are done. The clock trees, routing, GDS and the whole sign-off run are not, so
 |---|---|---|---|
 | Coefficients bit-exact against the model | every word | 11 block runs and 2 dual runs pass | signoff bench, commits b15369d and 4cce128 |
 | Adaptation cycles without stalls | at most 24,000 | 13,346 | signoff bench (workload), b15369d |
-| Core clock at SS, placed, ideal clocks | WNS no worse than -50 ps before the tree | -2.2 ps (TNS -2.8 ps) | [placement_taps12](runs/placement_taps12.rst), ab0a8da |
-| AXI clock at SS, placed | met | +377.2 ps | [placement_taps12](runs/placement_taps12.rst), ab0a8da |
+| Core clock at SS, placed, ideal clocks | WNS no worse than -50 ps before the tree | 0.0 ps (TNS 0.0 ps) | [placement_bands](runs/placement_bands.rst), RTL ab0a8da |
+| AXI clock at SS, placed | met | +398.2 ps | [placement_bands](runs/placement_bands.rst), RTL ab0a8da |
 | Cells | planned about 50,000 | 98,244 at synthesis, TAPS 12 (planned size corrected); signoff size passes | [first_synthesis](runs/first_synthesis.rst), signoff size on 4cce128 |
-| Outline | aspect 1:1 to 1.5:1 at 53% | 196.992 x 145.530 um core, 1.354, 52.7% | [placement_taps12](runs/placement_taps12.rst) |
-| SLVT share | at most 28% | 0.7% after placement repair | [placement_taps12](runs/placement_taps12.rst) |
+| Outline | aspect 1:1 to 1.5:1 at 53% | 196.992 x 145.530 um core, 1.354, 52.7% | [placement_bands](runs/placement_bands.rst) |
+| SLVT share | at most 28% | 0.6% after placement repair | [placement_bands](runs/placement_bands.rst) |
 | Pin edges, reserved M7 tracks, chains | as specified | pass (194 ports, 1,044 tracks, 8 chains) | scripts/check_floorplan.tcl on the placed database |
 | Coverage | 90% lines and branches | 98.5% and 97.5% | signoff coverage, fc6c1ff |
 | Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | [function_checks](runs/function_checks.rst), b15369d |
@@ -46,10 +46,11 @@ are done. The clock trees, routing, GDS and the whole sign-off run are not, so
   hand-off views and the whole `signoff` run at both levels are not built.
 - One mutant short of the 85% bar over all modules: the five survivors cannot
   be reached by any legal input (signoff/pending gives each reason).
-- The error unit was placed north of the lag array rather than east of it,
-  because no region constrains the units.
-- The FMA's stage-1 product and the pass select into every lag cell are the
-  worst placed paths, with no margin left for clock skew.
+- Placement follows the west-to-east order of the units only through a seed
+  (runs/placement_bands.rst). The solver wraps under the error unit in the
+  south-east, and the lag cells do not lie in order of lag.
+- The FMA's stage-1 product is the worst placed path, with no margin left for
+  clock skew.
 - CI takes 51 minutes (clean run of commit 4cce128), against the aim of 20
   minutes, mostly in synthesis and timing-driven global placement of 100,000
   cells.
