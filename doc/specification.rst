@@ -879,6 +879,13 @@ Data flows from west to east.
 Macros have a 2 um halo on their pinless sides. Cell rows beside a macro are
 either flush to it or at least 14 um wide, so that each row gets tap cells.
 
+The placer has no soft guide, and a region holds its cells as a hard fence
+that repair buffers cannot join. The order of the units is therefore set by a
+seed: the error unit and the solver each get a full-height band west of the
+stores, sized from their cell area at 50% density, for a short placement
+without timing. The bands are then removed, and the timing-driven placement
+continues with every cell free.
+
 Pins
 ----
 
