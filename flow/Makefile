@@ -99,3 +99,65 @@ check:
 
 clean:
 	rm -rf $(RUN_DIR)
+
+# Stages after detailed placement
+CTS_INPUTS := $(RUN_DIR)/5_detail.odb $(COMMON) $(FLOW_DIR)/scripts/cts.tcl
+GLOBAL_ROUTE_INPUTS := $(RUN_DIR)/6_cts.odb $(COMMON) $(FLOW_DIR)/scripts/global_route.tcl
+DETAIL_ROUTE_INPUTS := $(RUN_DIR)/7_global_route.odb $(COMMON) $(FLOW_DIR)/scripts/detail_route.tcl
+FINISH_INPUTS := $(RUN_DIR)/8_detail_route.odb $(COMMON) $(FLOW_DIR)/scripts/finish.tcl
+CLOCK_REPORT := $(PROJECT_DIR)/scripts/clock_report.tcl
+
+.PHONY: cts global_route detail_route finish clock_report
+
+$(RUN_DIR)/cts.sum: $(RUN_DIR)/5_detail.odb
+$(RUN_DIR)/global_route.sum: $(RUN_DIR)/6_cts.odb
+$(RUN_DIR)/detail_route.sum: $(RUN_DIR)/7_global_route.odb
+$(RUN_DIR)/finish.sum: $(RUN_DIR)/8_detail_route.odb
+
+# Clock trees, then setup and hold repair
+cts: $(RUN_DIR)/6_cts.odb
+$(RUN_DIR)/6_cts.odb: $(RUN_DIR)/cts.sum
+	$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log
+	@test -s $@ -a $@ -nt $<
+	ODB=$@ $(OPENROAD) $(CLOCK_REPORT) 2>&1 | tee $(LOG_DIR)/clock_report.log
+
+# Insertion delay and skew of any stage's tree, at either corner
+CLOCK_ODB ?= $(RUN_DIR)/6_cts.odb
+CLOCK_CORNER ?= slow
+clock_report:
+	ODB=$(CLOCK_ODB) CORNER=$(CLOCK_CORNER) $(OPENROAD) $(CLOCK_REPORT) 2>&1 \
+	  | tee $(LOG_DIR)/clock_report_$(notdir $(basename $(CLOCK_ODB)))_$(CLOCK_CORNER).log
+
+# Global route
+global_route: $(RUN_DIR)/7_global_route.odb
+$(RUN_DIR)/7_global_route.odb: $(RUN_DIR)/global_route.sum
+	$(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl 2>&1 | tee $(LOG_DIR)/global_route.log
+	@test -s $@ -a $@ -nt $<
+
+# Antenna repair and detailed route
+detail_route: $(RUN_DIR)/8_detail_route.odb
+$(RUN_DIR)/8_detail_route.odb: $(RUN_DIR)/detail_route.sum
+	$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/detail_route.log
+	@test -s $@ -a $@ -nt $<
+
+# Fill, final database, netlist and DEF
+finish: $(RUN_DIR)/final.gds
+$(RUN_DIR)/final.odb: $(RUN_DIR)/finish.sum
+	$(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl 2>&1 | tee $(LOG_DIR)/finish.log
+	@test -s $@ -a $@ -nt $<
+
+# Stream the GDS with KLayout
+# The technology file names its LEFs relative to the DEF's folder, so it is written
+# beside the DEF. Without that the GDS loses its vias with only a warning.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+$(RUN_DIR)/final.gds: $(RUN_DIR)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(RUN_DIR)/klayout.lyt \
+	  --reference-dir $(RUN_DIR) --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tpa -rd in_def=$(RUN_DIR)/final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(RUN_DIR)/final.tmp.gds -rd tech_file=$(RUN_DIR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/gds.log
+	mv $(RUN_DIR)/final.tmp.gds $@

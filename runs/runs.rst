@@ -54,6 +54,15 @@ run is the file named in the first column.
      - 0 congested gcells
      - not run
      - 100,497 / 12,249
+   * - `cts_route_trial`_
+     - ab0a8da
+     - global route; detailed routing stopped
+     - -47.1 / -7,874 (global route)
+     - +275.6
+     - +15.0 SS, +1.7 FF
+     - 0
+     - 34,081 after iteration 0
+     - 107,969 / 12,978
    * - `error_unit_loop`_ (unit trial)
      - ab0a8da
      - trial placement and repair
@@ -77,5 +86,6 @@ run is the file named in the first column.
 .. _placement_taps16: placement_taps16.rst
 .. _placement_taps12: placement_taps12.rst
 .. _placement_bands: placement_bands.rst
+.. _cts_route_trial: cts_route_trial.rst
 .. _error_unit_loop: error_unit_loop.rst
 .. _function_checks: function_checks.rst

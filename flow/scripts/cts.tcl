@@ -1,0 +1,165 @@
+# Clock tree
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set project_dir [file dirname $flow_dir]
+set run_dir $::env(RUN_DIR)
+source $flow_dir/settings.tcl
+source $flow_dir/scripts/util.tcl
+set_thread_count $thread_count
+set stage_start [clock seconds]
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source $platform_dir/liberty_suppressions.tcl
+
+# Read the slow and fast corners
+# Hold is repaired at both corners in one session. The SRAMs have a typical view
+# only, and it serves both.
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt $corner_vts {
+    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_2*.lib*]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_256x32.lib
+}
+open_stage $run_dir/5_detail.odb
+set block [ord::get_db_block]
+
+# Worst slack and total negative slack of a check at one corner, in ps
+proc corner_slack {delay corner} {
+  set worst ""
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max 1e30] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+    if {$slack < 0} { set total [expr {$total + $slack}] }
+  }
+  if {$worst eq ""} { return [list none 0] }
+  return [list [format %.1f $worst] [format %.1f $total]]
+}
+
+# Print and record setup at the slow corner and hold at both
+proc report_corners {stage} {
+  global run_dir
+  set figures [open $run_dir/figures.txt a]
+  foreach {name delay corner} {setup_slow max slow hold_slow min slow hold_fast min fast} {
+    lassign [corner_slack $delay $corner] wns tns
+    foreach line [list "$stage ${name}_wns_ps $wns" "$stage ${name}_tns_ps $tns"] {
+      puts "tpa: $line"
+      puts $figures $line
+    }
+  }
+  close $figures
+}
+
+# Take the SRAM clock pins off the net
+# The tree builder gives macros a tree of their own, which clocks them well before
+# the registers, so they are hung on the register tree once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  if {[[$iterm getNet] getName] ne "clk"} {
+    error "[$inst getName] is clocked from [[$iterm getNet] getName], not clk"
+  }
+  lappend sram_pins $iterm
+  $iterm disconnect
+}
+puts "tpa: [llength $sram_pins] SRAM clock pins taken off clk"
+
+# List the registers that clk drives directly
+set core_registers {}
+foreach iterm [[$block findNet clk] getITerms] {
+  set inst [$iterm getInst]
+  if {[regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} { lappend core_registers $inst }
+}
+
+# Build the trees
+# The platform's clock wire is 51 ohm/um, far above M5's 19, so the tree is built
+# for M5, where its trunks are routed.
+set_wire_rc -clock -layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+  -sink_clustering_enable -repair_clock_nets
+report_clock_properties
+
+# Hang each SRAM on the nearest leaf of the clk tree
+set leaf_drivers [dict create]
+foreach inst $core_registers {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { dict set leaf_drivers $net [$iterm getInst] }
+  }
+}
+foreach iterm $sram_pins {
+  set pin_box [$iterm getBBox]
+  set best ""
+  foreach {net driver} $leaf_drivers {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "tpa: %s clock on %s, driver %.1f um away" \
+    [[$iterm getInst] getName] [$best getName] [um $best_distance]]
+}
+
+# Balance the AXI tree against the core tree
+# axi_clk reaches about 80 registers and clk over 7,000, so the AXI tree is far
+# shorter and every crossing would miss hold by the difference. Buffers are chained
+# at the AXI root until the mean insertion delays at the slow corner agree.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set core_latency [mean_clock_arrival clk slow]
+set axi_latency [mean_clock_arrival axi_clk slow]
+puts [format "tpa: mean insertion delay clk %.1f ps, axi_clk %.1f ps" $core_latency $axi_latency]
+set delay_buffer BUFx4_ASAP7_75t_L
+set root [[lindex [[$block findNet axi_clk] getITerms] 0] getInst]
+set step 0.0
+set chain 0
+while {$core_latency - $axi_latency > $step / 2} {
+  if {[incr chain] > 40} { error "the AXI tree is still short after 40 buffers" }
+  insert_buffer -buffer_cell $delay_buffer -net axi_clk -location [lmap xy [$root getLocation] {um $xy}] \
+    -buffer_name axi_clk_delay_$chain -net_name axi_clk_delay_$chain
+  estimate_parasitics -placement
+  set latency [mean_clock_arrival axi_clk slow]
+  set step [expr {$latency - $axi_latency}]
+  set axi_latency $latency
+}
+puts [format "tpa: %d buffers at the axi_clk root, mean insertion delay clk %.1f ps, axi_clk %.1f ps" \
+  $chain $core_latency $axi_latency]
+
+# Follow the tree in the port budgets
+read_sdc $project_dir/flow/constraints/tpa_func.sdc
+report_corners cts_built
+
+# Repair setup
+repair_timing -setup -repair_tns 100
+
+# Repair hold at both corners
+# scan_en is freed, so that the shift paths from each flop into the next one's scan
+# input get hold buffers too. Hold does not depend on the period.
+set hold_margin 12
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# Report the tree's timing
+estimate_parasitics -placement
+report_corners cts
+report_stage cts
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+write_db $run_dir/6_cts.odb

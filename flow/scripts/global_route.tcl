@@ -1,0 +1,83 @@
+# Global route
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set project_dir [file dirname $flow_dir]
+set run_dir $::env(RUN_DIR)
+source $flow_dir/settings.tcl
+source $flow_dir/scripts/util.tcl
+set stage_start [clock seconds]
+
+# Route on eight threads
+# The routers scale with threads where the rest of the flow does not, so routing
+# alone goes above the flow's thread count.
+set_thread_count 8
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source $platform_dir/liberty_suppressions.tcl
+
+# Read the slow and fast corners
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt $corner_vts {
+    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_2*.lib*]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_256x32.lib
+}
+set ::clock_tree_built 1
+open_stage $run_dir/6_cts.odb
+
+# Worst slack and total negative slack of a check at one corner, in ps
+proc corner_slack {delay corner} {
+  set worst ""
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max 1e30] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+    if {$slack < 0} { set total [expr {$total + $slack}] }
+  }
+  if {$worst eq ""} { return [list none 0] }
+  return [list [format %.1f $worst] [format %.1f $total]]
+}
+
+# Reserve a quarter of each layer for the detailed router
+# The reserved M7 tracks are already routing obstructions from the floorplan.
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route
+pin_access
+global_route -verbose -allow_congestion -congestion_report_file $run_dir/reports/global_route_congestion.rpt
+
+# Count overflow
+set overflow 0
+if {[file exists $run_dir/reports/global_route_congestion.rpt]} {
+  set report [open $run_dir/reports/global_route_congestion.rpt]
+  set overflow [llength [regexp -all -inline {<item>} [read $report]]]
+  close $report
+}
+set figures [open $run_dir/figures.txt a]
+puts $figures "global_route congested_gcells $overflow"
+close $figures
+puts "tpa: global_route congested_gcells $overflow"
+if {$overflow > 0} {
+  write_db $run_dir/7_global_route_failed.odb
+  error "global route left $overflow congested gcells"
+}
+
+# Report timing with route parasitics
+estimate_parasitics -global_routing
+set figures [open $run_dir/figures.txt a]
+foreach {name delay corner} {setup_slow max slow hold_slow min slow hold_fast min fast} {
+  lassign [corner_slack $delay $corner] wns tns
+  foreach line [list "global_route ${name}_wns_ps $wns" "global_route ${name}_tns_ps $tns"] {
+    puts "tpa: $line"
+    puts $figures $line
+  }
+}
+close $figures
+report_stage global_route
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+write_db $run_dir/7_global_route.odb

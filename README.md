@@ -21,8 +21,10 @@ plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 ## Status
 
 The RTL, the model, the testbenches and the flow through detailed placement
-are done. The clock trees, routing, GDS and the whole sign-off run are not, so
-**the block is not signed off**. Figures below come from the runs named.
+are done. A first trial of the clock trees and routing reached global route,
+and detailed routing did not converge. GDS and the whole sign-off run are not
+done, so **the block is not signed off**. Figures below come from the runs
+named.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -36,14 +38,18 @@ are done. The clock trees, routing, GDS and the whole sign-off run are not, so
 | Pin edges, reserved M7 tracks, chains | as specified | pass (194 ports, 1,044 tracks, 8 chains) | scripts/check_floorplan.tcl on the placed database |
 | Coverage | 90% lines and branches | 98.5% and 97.5% | signoff coverage, fc6c1ff |
 | Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | [function_checks](runs/function_checks.rst), b15369d |
-| Setup and hold at SS and FF after routing | met | not run | |
+| Setup and hold at SS and FF after routing | met | not routed; at global route setup -47.1 ps, hold +15.0 ps (SS) and +1.7 ps (FF) | [cts_route_trial](runs/cts_route_trial.rst), RTL ab0a8da |
 | Static IR drop | 1.0% per rail in the block | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Open items
 
-- Clock trees, hold, the fast corner, routing, the ECO stage, GDS, the
-  hand-off views and the whole `signoff` run at both levels are not built.
+- Detailed routing, the ECO stage, GDS, the hand-off views and the whole
+  `signoff` run at both levels are not built. The routing trial left 34,081
+  violations after one iteration, crowded on M2 and M3 while M6 and M7 stay
+  nearly empty.
+- The clock tree gives the 160 clock gates a tree of their own that shares no
+  path with the register tree, which costs most of the -47 ps at global route.
 - One mutant short of the 85% bar over all modules: the five survivors cannot
   be reached by any legal input (signoff/pending gives each reason).
 - Placement follows the west-to-east order of the units only through a seed
