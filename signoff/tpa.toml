@@ -3,8 +3,8 @@ design = "designs/tpa.json"
 
 [files]
 synth = "build/flow/orfs/results/asap7/tpa/base/1_2_yosys.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/base/final.odb"
+gds = "build/flow/base/final.gds"
 
 # Port budgets that the specification leaves to the design
 # Scan ports get half a period of their chain's clock in function, and every port
