@@ -57,7 +57,7 @@ named.
   south-east, and the lag cells do not lie in order of lag.
 - The FMA's stage-1 product is the worst placed path, with no margin left for
   clock skew.
-- CI takes 51 minutes (clean run of commit 4cce128), against the aim of 20
+- CI takes 54 minutes (clean run of commit 22d38dc), against the aim of 20
   minutes, mostly in synthesis and timing-driven global placement of 100,000
   cells.
 - The top's tree balance with the blocks and the flat timing across both
