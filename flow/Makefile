@@ -104,7 +104,7 @@ clean:
 CTS_INPUTS := $(RUN_DIR)/5_detail.odb $(COMMON) $(FLOW_DIR)/scripts/cts.tcl
 GLOBAL_ROUTE_INPUTS := $(RUN_DIR)/6_cts.odb $(COMMON) $(FLOW_DIR)/scripts/global_route.tcl
 DETAIL_ROUTE_INPUTS := $(RUN_DIR)/7_global_route.odb $(COMMON) $(FLOW_DIR)/scripts/detail_route.tcl
-ECO_INPUTS := $(RUN_DIR)/8_detail_route.odb $(COMMON) $(FLOW_DIR)/scripts/eco.tcl
+ECO_INPUTS := $(RUN_DIR)/8_detail_route.odb $(COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl
 FINISH_INPUTS := $(RUN_DIR)/9_eco.odb $(COMMON) $(FLOW_DIR)/scripts/finish.tcl
 CLOCK_REPORT := $(PROJECT_DIR)/scripts/clock_report.tcl
 
@@ -136,13 +136,17 @@ $(RUN_DIR)/7_global_route.odb: $(RUN_DIR)/global_route.sum
 	$(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl 2>&1 | tee $(LOG_DIR)/global_route.log
 	@test -s $@ -a $@ -nt $<
 
-# Antenna repair and detailed route
+# Antenna check and the router's first two passes
+# The router's passes over the whole block end after iteration 1; the ECO stage makes
+# its repairs on that route and lets the router finish.
+DETAIL_ROUTE_END_ITER ?= 1
 detail_route: $(RUN_DIR)/8_detail_route.odb
 $(RUN_DIR)/8_detail_route.odb: $(RUN_DIR)/detail_route.sum
-	$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/detail_route.log
+	DETAIL_ROUTE_END_ITER=$(DETAIL_ROUTE_END_ITER) $(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/detail_route.log
 	@test -s $@ -a $@ -nt $<
 
-# Setup and hold repair on the extracted routed block
+# Tie cells, port buffers, slew, setup and hold repair on the extracted routed block,
+# then detailed route to the end
 eco: $(RUN_DIR)/9_eco.odb
 $(RUN_DIR)/9_eco.odb: $(RUN_DIR)/eco.sum
 	$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log

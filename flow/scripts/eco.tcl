@@ -1,4 +1,6 @@
-# Timing ECO on the routed block
+# ECO on the routed block
+# Tie cells, port buffers and a timing repair on the extracted wires, then the router
+# goes on from the detailed-route stage's passes to a clean route.
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set project_dir [file dirname $flow_dir]
@@ -40,13 +42,16 @@ proc corner_slack {delay corner} {
   return [list [format %.1f $worst] [format %.1f $total]]
 }
 
-# Extract the routed wires and record the slack at both corners
-proc extract_and_report {stage} {
-  global run_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $run_dir/$stage.spef
+# Extract a routed database and record the slack at both corners
+# The extraction runs in a session of its own, since it drops the router's patches
+# from the database in memory.
+proc extract_and_report {stage odb} {
+  global run_dir flow_dir
+  set spef $run_dir/$stage.spef
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit \
+    $flow_dir/scripts/extract.tcl >@ stdout 2>@ stderr
   foreach corner {slow fast} {
-    read_spef -corner $corner $run_dir/$stage.spef
+    read_spef -corner $corner $spef
   }
   set figures [open $run_dir/figures.txt a]
   set failing 0
@@ -63,59 +68,100 @@ proc extract_and_report {stage} {
 }
 
 # Judge the routed block
-if {[extract_and_report detail_route] == 0} {
-  puts "tpa: eco has nothing to repair"
-  write_db $run_dir/9_eco.odb
-  exit
-}
-
-# Leave a block with routing violations alone
-# Rerouting the repaired nets would have the router work on every violation left
-# in the block as well, so the ECO runs only on a clean route.
+# The detailed-route stage stops after the router's full passes; this stage makes
+# its repairs on that route and lets the router go on to a clean route.
+extract_and_report detail_route $run_dir/8_detail_route.odb
 set drc_violations 0
 if {[file exists $run_dir/reports/detail_route_drc.rpt]} {
   set report [open $run_dir/reports/detail_route_drc.rpt]
   set drc_violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
   close $report
 }
-if {$drc_violations > 0} {
-  puts "tpa: eco skipped, the routed block has $drc_violations routing violations"
-  set figures [open $run_dir/figures.txt a]
-  puts $figures "eco skipped_for_violations $drc_violations"
-  close $figures
-  write_db $run_dir/9_eco.odb
-  exit
-}
+puts "tpa: eco starts from $drc_violations routing violations"
 
 # Record the placed cells
 # Only new and resized cells may move, so every other cell is locked while the
 # repairs are legalized.
 set masters [dict create]
-set locked {}
+set locked [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    dict set locked [$inst getName] 1
   }
 }
-
-# Repair setup and hold on the extracted wires
+foreach {layer adjustment} {M2 0.55 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
+
+# Give every constant input its own tie cell
+# Synthesis leaves one tie cell a constant; one of them drove 702 gate inputs across
+# the block with a 3 ns slew. A tie cell beside each input ends the long nets.
+set tie_nets 0
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} { incr tie_nets }
+}
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  set library [get_name [get_property $lib_cell library]]
+  repair_tie_fanout $library/$cell/$port
+}
+set tie_cells 0
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} { incr tie_cells }
+}
+puts "tpa: eco tie cells $tie_nets -> $tie_cells"
+
+# Buffer the inputs that meet logic directly
+# Every input port other than the clock drives exactly one buffer, placed at the
+# port, so that its load and slew are the buffer's alone.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set name [$bterm getName]
+  if {$name eq "clk"} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set box [$bterm getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -net [get_nets $name] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name port_buffer_$port_buffers
+  incr port_buffers
+}
+puts "tpa: eco port buffers $port_buffers"
+
+# Repair slew, setup and hold on the extracted wires
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 12
 set_case_analysis 0 [get_ports scan_en]
+
+# Free the resized cells
+# A locked cell that was sized up overlaps its neighbour, and only a free cell can
+# be moved off it.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locked $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+write_db $run_dir/9_eco_repaired.odb
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach inst [$block getInsts] {
+  if {[dict exists $locked [$inst getName]]} { $inst setPlacementStatus PLACED }
 }
 global_connect
+check_placement -verbose
 
 # Free the wires of every changed cell's nets
 # The detailed router leaves a routed net alone, so the wires of each net at a new or
-# resized cell are removed and routed again.
+# resized cell are removed and routed again, and those of nets left with one pin.
 set changed 0
 set nets [dict create]
 foreach inst [$block getInsts] {
@@ -128,30 +174,41 @@ foreach inst [$block getInsts] {
     dict set nets [$net getName] $net
   }
 }
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    dict set nets [$net getName] $net
+  }
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "tpa: eco changed $changed cells on [dict size $nets] nets"
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $run_dir/reports/eco_congestion.rpt
+write_db $run_dir/9_eco_placed.odb
 
-# Route the changed nets
+# Route the changed nets and go on to a clean route
+set_thread_count 12
 set drc_report $run_dir/reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 set violations 0
 if {[file exists $drc_report]} {
   set report [open $drc_report]
   set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
   close $report
 }
+check_antennas -report_file $run_dir/reports/eco_antennas.txt
+write_db $run_dir/9_eco.odb
 
 # Report the repaired block
-extract_and_report eco
+extract_and_report eco $run_dir/9_eco.odb
 set figures [open $run_dir/figures.txt a]
+puts $figures "eco tie_cells $tie_cells"
+puts $figures "eco port_buffers $port_buffers"
 puts $figures "eco changed_cells $changed"
 puts $figures "eco violations $violations"
 puts $figures "eco runtime_s [expr {[clock seconds] - $stage_start}]"
 close $figures
 puts "tpa: eco violations $violations"
 report_stage eco
-write_db $run_dir/9_eco.odb
