@@ -46,9 +46,14 @@ report_stage cts_built
 repair_timing -setup -repair_tns 100
 # Hold buffers at an instance's pins land inside its outline and legalizing moves
 # them tens of um, so hold is repaired once more after the first legalization.
+# The input ports' delays hang on a reference register 600 ps down the tree, and the
+# derates on that path cost their hold about 60 ps, with no common path credited.
+# The kit's hold buffers (HB*), barred for placement elsewhere, give that delay in a
+# few cells, and the default buffer budget of a fifth of the cells is lifted.
 unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells */HB*]
 foreach round {1 2} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100
   detailed_placement
   estimate_parasitics -placement
 }
