@@ -186,6 +186,113 @@ north edge. The spread of that tree is the next thing to mend, so that the
 port registers stand close to the mean. No database after the clock tree was
 written on the final views.
 
+Hold repair after the tree
+--------------------------
+
+The port registers' input budgets hang on a reference register at the mean
+arrival, about 600 ps down the tree, and OpenSTA credits no common path
+between that register and the capturing one. The 5% derates on 600 ps of
+clock path then cost each input about 60 ps of hold, on top of the tree's
+own spread (``axi_clk`` registers from 584 to 688 ps at SS). The worst path
+after the tree, with placement parasitics::
+
+   Startpoint: ch0_s_axi_wdata[29] (input port clocked by axi_clk)
+   Endpoint: _4340_ (rising edge-triggered flip-flop clocked by axi_clk)
+                   20.3    0.2  603.2 ^ _4307_/CLK (SDFHx1_ASAP7_75t_L)
+                           0.0  603.2 v input external delay
+                   23.5    0.4  688.6 ^ _4340_/CLK (SDFHx1_ASAP7_75t_L)
+                                -41.4   slack (VIOLATED)
+
+Hold repair with BUFx2 needed over 1,692 buffers and stopped at the default
+budget (RSZ-0060). The stage now frees the kit's HB delay cells for hold
+repair only and lifts the buffer budget (``-max_buffer_percent 100``). It
+then added 300 and 53 buffers in its two rounds::
+
+   tpa_dual: cts hold_slow_wns_ps 33.3
+   tpa_dual: cts hold_fast_wns_ps 10.2
+   tpa_dual: cts setup_slow_wns_ps 47.9
+
+A trial with ``-balance_levels`` and ``-distance_between_buffers 60`` on the
+tree builder left the ``axi_clk`` spread where it was (317 to 414 ps before
+the balance), so neither was kept.
+
+Global route on the final views
+-------------------------------
+
+The block's final abstract covers its whole outline on M1 to M6. The first
+global route left 35 gcells over capacity, all at the instances' west edges
+where the sample port's pins enter (three or four nets in a gcell with no
+horizontal capacity left by the blockages)::
+
+   violation type: Horizontal congestion
+        srcs: net:channel0_smp_sample\[19\] net:channel0_smp_sample\[22\] net:channel0_smp_sample\[27\]
+        comment: capacity:0 usage:3 overflow:3
+        bbox = (9.6900, 87.2100) - (10.2600, 87.7800) on Layer -
+
+The stage's own overflow count had read an older report format and counted
+none, so it passed the first run on the provisional views unchecked (that
+run's router table shows no overflow). It now counts the report's entries,
+lets the detailed router take the gcells at the sample ports, since each pin
+has a track of its own, and stops on any other overflow. Hiding the
+abstract's M1 to M6 obstructions from the router was tried and changed
+nothing, so it was not kept.
+
+Timing on route parasitics is far worse than on the placement estimate:
+
+.. list-table:: Top timing on the final views (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS
+     - Hold WNS at SS
+     - Hold WNS at FF
+     - Cells
+   * - tree built, before repair
+     - +76.3
+     - -98.2
+     - -85.0
+     - 3,321
+   * - after tree repair
+     - +47.9
+     - +33.3
+     - +10.2
+     - 4,218
+   * - global route, before repair
+     - -339.2
+     - +1.0
+     - -26.2
+     - 4,218
+   * - global route, after repair
+     - -455.8
+     - -134.2
+     - -165.1
+     - 4,583
+
+The setup misses are the scan inputs of ``u_channel1``, which get half a
+clock period in function mode and run about 150 um from the ports on one
+buffer. The hold misses come from the ``clk`` tree. Its port stands on the
+south edge at x = 110 um, and the tree's trunk crosses ``u_channel0`` to the
+channel between the instances, 157 um on one BUFx4. Its leaves reach the
+registers east of ``u_channel1`` round the instance's corner. The tree
+builder sized all of this on the placement estimate, which runs straight
+across the instances, while the routes may cross only on the reserved M7
+tracks or go round. At FF the block's registers see the clock about 300 ps
+after its pin, and the top's registers at up to 614 ps::
+
+   1   66.5   34.8   26.5  194.6 ^ clock_delay_cts_22/Y (BUFx4_ASAP7_75t_L)
+   1    2.6   28.0  212.4  407.0 ^ wire1152/Y (BUFx6f_ASAP7_75t_SL)
+   ...
+                 287.5   95.4  614.4 ^ _4683_/CLK (SDFHx1_ASAP7_75t_L)
+                               -165.1   slack (VIOLATED)
+
+Repair on route parasitics made hold worse. Its cause was not traced, but
+the incremental route reroutes every net whose cells the repair or the
+legalizer moved, clock nets among them. The remedy lies in the floorplan
+and the tree: the clock ports next to the registers they feed, the top's
+registers kept to one side of each instance, and the tree built or checked on
+route parasitics. None of that is done yet, so the top was routed as it
+stands, to list every miss.
+
 Not checked
 -----------
 

@@ -1,6 +1,6 @@
 # ECO on the routed block
-# Tie cells, port buffers and a timing repair on the extracted wires, then the router
-# goes on from the detailed-route stage's passes to a clean route.
+# Tie cells, port buffers and a timing repair on the extracted wires, legalized and
+# routed globally. The next stage routes the block again in detail.
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set project_dir [file dirname $flow_dir]
@@ -9,63 +9,11 @@ source $flow_dir/settings.tcl
 source $flow_dir/scripts/util.tcl
 set stage_start [clock seconds]
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-source $platform_dir/liberty_suppressions.tcl
-
-# Read the slow and fast corners
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
-  foreach vt $corner_vts {
-    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_2*.lib*]] {
-      read_liberty -corner $corner $lib
-    }
-  }
-  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
-  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_256x32.lib
-}
+source $flow_dir/scripts/eco_util.tcl
 set ::clock_tree_built 1
 open_stage $run_dir/8_detail_route.odb
 set block [ord::get_db_block]
 set_thread_count 8
-
-# Worst slack and total negative slack of a check at one corner, in ps
-proc corner_slack {delay corner} {
-  set worst ""
-  set total 0.0
-  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 \
-                  -endpoint_path_count 1 -slack_max 1e30] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
-    if {$slack < 0} { set total [expr {$total + $slack}] }
-  }
-  if {$worst eq ""} { return [list none 0] }
-  return [list [format %.1f $worst] [format %.1f $total]]
-}
-
-# Extract a routed database and record the slack at both corners
-# The extraction runs in a session of its own, since it drops the router's patches
-# from the database in memory.
-proc extract_and_report {stage odb} {
-  global run_dir flow_dir
-  set spef $run_dir/$stage.spef
-  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit \
-    $flow_dir/scripts/extract.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  set figures [open $run_dir/figures.txt a]
-  set failing 0
-  foreach {name delay corner} {setup_slow max slow hold_slow min slow hold_fast min fast} {
-    lassign [corner_slack $delay $corner] wns tns
-    if {$wns ne "none" && $wns < 0} { incr failing }
-    foreach line [list "$stage ${name}_wns_ps $wns" "$stage ${name}_tns_ps $tns"] {
-      puts "tpa: $line"
-      puts $figures $line
-    }
-  }
-  close $figures
-  return $failing
-}
 
 # Judge the routed block
 # The detailed-route stage stops after the router's full passes; this stage makes
@@ -151,7 +99,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-write_db $run_dir/9_eco_repaired.odb
 detailed_placement
 foreach inst [$block getInsts] {
   if {[dict exists $locked [$inst getName]]} { $inst setPlacementStatus PLACED }
@@ -160,8 +107,8 @@ global_connect
 check_placement -verbose
 
 # Free the wires of every changed cell's nets
-# The detailed router leaves a routed net alone, so the wires of each net at a new or
-# resized cell are removed and routed again, and those of nets left with one pin.
+# Their old wires end at moved or missing pins, as do those of nets left with one
+# pin, so they are removed before the route.
 set changed 0
 set nets [dict create]
 foreach inst [$block getInsts] {
@@ -186,29 +133,10 @@ dict for {name net} $nets {
 }
 puts "tpa: eco changed $changed cells on [dict size $nets] nets"
 global_route -end_incremental -congestion_report_file $run_dir/reports/eco_congestion.rpt
-write_db $run_dir/9_eco_placed.odb
-
-# Route the changed nets and go on to a clean route
-set_thread_count 12
-set drc_report $run_dir/reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
-  close $report
-}
-check_antennas -report_file $run_dir/reports/eco_antennas.txt
-write_db $run_dir/9_eco.odb
-
-# Report the repaired block
-extract_and_report eco $run_dir/9_eco.odb
 set figures [open $run_dir/figures.txt a]
 puts $figures "eco tie_cells $tie_cells"
 puts $figures "eco port_buffers $port_buffers"
 puts $figures "eco changed_cells $changed"
-puts $figures "eco violations $violations"
 puts $figures "eco runtime_s [expr {[clock seconds] - $stage_start}]"
 close $figures
-puts "tpa: eco violations $violations"
-report_stage eco
+write_db $run_dir/9_eco_placed.odb
