@@ -20,7 +20,7 @@ global_route -verbose -allow_congestion -congestion_report_file $run_dir/congest
 set overflow 0
 if {[file exists $run_dir/congestion.rpt]} {
   set report [open $run_dir/congestion.rpt]
-  set overflow [llength [regexp -all -inline {<item>} [read $report]]]
+  set overflow [llength [regexp -all -inline -line {^violation type:} [read $report]]]
   close $report
 }
 set figures [open $run_dir/figures.txt a]

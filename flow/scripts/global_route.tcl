@@ -60,7 +60,7 @@ global_route -verbose -allow_congestion -congestion_report_file $run_dir/reports
 set overflow 0
 if {[file exists $run_dir/reports/global_route_congestion.rpt]} {
   set report [open $run_dir/reports/global_route_congestion.rpt]
-  set overflow [llength [regexp -all -inline {<item>} [read $report]]]
+  set overflow [llength [regexp -all -inline -line {^violation type:} [read $report]]]
   close $report
 }
 set figures [open $run_dir/figures.txt a]
@@ -101,7 +101,7 @@ global_route -end_incremental -congestion_report_file $run_dir/reports/global_ro
 # Count overflow after repair
 if {[file exists $run_dir/reports/global_route_repair_congestion.rpt]} {
   set report [open $run_dir/reports/global_route_repair_congestion.rpt]
-  set overflow [llength [regexp -all -inline {<item>} [read $report]]]
+  set overflow [llength [regexp -all -inline -line {^violation type:} [read $report]]]
   close $report
   if {$overflow > 0} {
     write_db $run_dir/7_global_route_failed.odb
