@@ -21,7 +21,12 @@ if {$violated > 0} {
 
 # Route
 set drc_report $run_dir/reports/detail_route_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+set route_options {}
+if {[info exists ::env(DETAIL_ROUTE_END_ITER)]} {
+  lappend route_options -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)
+  puts "tpa_dual: detailed route stops after iteration $::env(DETAIL_ROUTE_END_ITER)"
+}
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$route_options
 
 # Count violations
 set violations 0
