@@ -987,12 +987,18 @@ a share of each layer's tracks in reserve for the detailed router: 55% on M2,
 a flat 25% left the detailed router with 34,000 violations there while M6 and
 M7 stayed almost empty. After global routing, setup and hold are repaired
 again with the routes' parasitics, and the changed nets are routed
-incrementally. The detailed router then runs on eight threads.
+incrementally. The detailed router then makes its first two passes on twelve
+threads.
 
-An ECO stage follows on the routed database. It extracts the wires, and if
-setup or hold fails at either corner it repairs them with all other cells
-locked, removes the wires of every net at a new or resized cell, and routes
-them again.
+An ECO stage follows on that route. It extracts the wires in a session of its
+own, because extraction drops the router's patches from the database in
+memory. With every placed cell locked, it gives each constant input a tie
+cell of its own, puts a BUFx4 at every input port but the clock, repairs slew,
+setup with 5 ps of margin and hold with 12 ps, frees the resized cells and
+legalizes the new ones. The changed nets are then routed globally. A detailed
+route in a new session starts again from the guides, so the last stage
+(``eco_route``) routes the whole block again, to the end, in a session of its
+own.
 
 Design for test
 ===============
@@ -1194,6 +1200,12 @@ Where a register tree already arrives later than that, the instance pins are
 delayed to match it instead. Until the tree is built, the top's registers
 carry the insertion delay as ideal clock latency. The views are inputs of the
 stage, so make builds the tree again when they change.
+
+The port budgets count from a register about 600 ps down the top's tree, and
+the 5% derates on that path cost each input about 60 ps of hold that no
+common path gives back. Hold repair after the tree may therefore use the
+kit's HB delay cells, which are barred everywhere else, and as many buffers as
+it needs.
 
 Power grid of the top
 ---------------------

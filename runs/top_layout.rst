@@ -293,6 +293,40 @@ registers kept to one side of each instance, and the tree built or checked on
 route parasitics. None of that is done yet, so the top was routed as it
 stands, to list every miss.
 
+Detailed route on the final views
+---------------------------------
+
+The first detailed route ran on eight threads beside the block's route. Its
+counts fell fast, then stopped at 17::
+
+   [INFO DRT-0199]   Number of violations = 5768.
+   [INFO DRT-0199]   Number of violations = 141.
+   [INFO DRT-0199]   Number of violations = 81.
+   [INFO DRT-0199]   Number of violations = 18.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 17.
+
+The router held 6 to 8 GB, far below the 25 GB that the probe of the
+provisional route had suggested. From the fourth pass on it worked over the
+whole die for about eight minutes a pass without gain, so the run was stopped
+and the stage now ends after iteration 5. The 17 misses are M7 spacing
+misses over ``u_channel0``, on seven nets that cross it on reserved tracks
+(the ``clk`` trunk to ``u_channel1`` among them), plus three on M3 at the
+north edge::
+
+   violation type: Metal Spacing
+        srcs: obstruction: ... net:u_channel1_clk_driver_out
+        bbox = (118.6880, 10.2720) - (118.7280, 159.0420) on Layer M7
+
+Each box runs the instance's full height, from the edge of the floorplan's M7
+blockage beside a reserved track to the wire on that track, 40 nm. The
+blockage strips are 80 nm wide, and M7's spacing table asks 72 nm from a
+shape wider than 32 nm, so a wire on a reserved track next to a blockage
+breaks it. The AXI bus of ``u_channel0`` crosses ``u_channel1`` on the same
+kind of track without a miss, and why it does was not found. Narrower
+blockages, or ones that end a wide spacing from the reserved tracks, are the
+next step.
+
 Not checked
 -----------
 

@@ -143,9 +143,9 @@ $(RUN_DIR)/5_global_route.odb: $(RUN_DIR)/global_route.sum
 
 # Detailed route
 # The router is stopped after iteration 5. From iteration 4 on it kept 17 M7
-# spacing misses over u_channel0, where the block's abstract leaves each reserved
-# track too narrow a gap for a wire that long, and each later pass over the die
-# took about eight minutes without gain.
+# spacing misses over u_channel0, between wires on reserved tracks and the M7
+# blockages beside them, and each later pass over the die took about eight
+# minutes without gain.
 DETAIL_ROUTE_END_ITER ?= 5
 detail_route: $(RUN_DIR)/6_detail_route.odb
 $(RUN_DIR)/6_detail_route.odb: $(RUN_DIR)/detail_route.sum

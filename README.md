@@ -96,7 +96,7 @@ Other targets:
 | `make units` | the unit benches of the solver, datapath, control and AXI |
 | `make cases` | regenerates the test sectors in tests/cases from the model |
 | `make synth`, `floorplan`, `place`, `repair`, `detail` | the block's flow stages, each rerun when its inputs' content changes |
-| `make -C flow cts global_route detail_route eco finish` | the block's stages after placement, to the final database and GDS |
+| `make -C flow cts global_route detail_route eco eco_route finish` | the block's stages after placement, to the final database and GDS |
 | `make -C flow views` | the hand-off views: LEF with the reserved M7 tracks open, Liberty at SS, TT and FF, SPEF, netlist, GDS and constraints |
 | `make -C flow/tpa_dual layout` | the top's layout on the block's views |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` at both levels and the own checks (hours) |
