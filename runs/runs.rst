@@ -72,15 +72,24 @@ run is the file named in the first column.
      - 0
      - 4,575 after iteration 1
      - 106,534 / 12,872
-   * - `top_layout`_ (``tpa_dual``, provisional views)
+   * - `block_eco`_
      - ab0a8da
-     - global route; clock tree on the final views stopped in hold repair
-     - +11.4 / 0 at global route
+     - ECO repair and global route; second detailed route stopped at 60% of its first pass
+     - repaired with 5 ps of margin on the extracted route (not reported after)
+     - not timed
+     - 326 hold buffers with 12 ps of margin
+     - not counted by the stage (old report format)
+     - 3,537 at 60% of iteration 0
+     - 905 tie cells, 11 port buffers, 1,247 cells changed
+   * - `top_layout`_ (``tpa_dual``, provisional and final views)
+     - ab0a8da
+     - final database and GDS on the final views, detailed route stopped after iteration 5
+     - -273.5 / -860.8 (OpenRCX at finish); -455.8 at global route
      - in clk figures
-     - +16.1 SS, +10.1 FF at global route; -98.2 SS on the final views
-     - 0
-     - not routed
-     - 5,366 (top's own)
+     - -22.9 SS, -80.3 FF (OpenRCX at finish)
+     - 35 gcells at the sample ports (first route), 0 after repair
+     - 17 after iteration 5
+     - 4,583 (top's own)
    * - `error_unit_loop`_ (unit trial)
      - ab0a8da
      - trial placement and repair
@@ -106,6 +115,7 @@ run is the file named in the first column.
 .. _placement_bands: placement_bands.rst
 .. _cts_route_trial: cts_route_trial.rst
 .. _block_route: block_route.rst
+.. _block_eco: block_eco.rst
 .. _top_layout: top_layout.rst
 .. _error_unit_loop: error_unit_loop.rst
 .. _function_checks: function_checks.rst

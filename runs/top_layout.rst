@@ -327,9 +327,137 @@ kind of track without a miss, and why it does was not found. Narrower
 blockages, or ones that end a wide spacing from the reserved tracks, are the
 next step.
 
+Final database and GDS
+----------------------
+
+The second route, stopped after iteration 5 by the stage, ended as the first
+had (``tpa_dual: detail_route violations 17``, 47 minutes on fourteen
+threads). Fill, the final database and the GDS followed in 134 s and about a
+minute. Timing on the extracted route at the stage's end::
+
+   tpa_dual: finish setup_slow_wns_ps -273.5
+   tpa_dual: finish hold_slow_wns_ps -22.9
+   tpa_dual: finish hold_fast_wns_ps -80.3
+   tpa_dual: finish u_channel0/clk clock arrival 276.6 ps
+   tpa_dual: finish u_channel1/clk clock arrival 252.5 ps
+   tpa_dual: finish u_channel0/axi_clk clock arrival 289.6 ps
+   tpa_dual: finish u_channel1/axi_clk clock arrival 210.5 ps
+   tpa_dual: finish clk register mean arrival 650.6 ps
+   tpa_dual: finish axi_clk register mean arrival 588.0 ps
+
+The clock report on the final database and its extracted SPEF
+(``scripts/clock_report.tcl`` with ``DESIGN=tpa_dual``) fails the 25 ps limit
+between an instance's two clock pins at both corners::
+
+   clock_report: slow clk registers 171 pins, insertion min 658.2 mean 690.8 max 744.3 ps, skew 86.1 ps
+   clock_report: slow axi_clk registers 435 pins, insertion min 552.9 mean 626.1 max 705.3 ps, skew 152.5 ps
+   clock_report: slow u_channel1 clk 252.5 ps, axi_clk 210.5 ps, skew -42.1 ps (limit 25)
+   clock_report: fast u_channel0 clk 156.6 ps, axi_clk 181.6 ps, skew 25.1 ps (limit 25)
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` read both final netlists, the top's SPEF from its
+finish stage and the block's SPEF from its views for each instance, since
+signoff keeps no SPEF after its run. Both SPEFs are OpenRCX's single corner,
+used at SS and at FF::
+
+   FLAT_TOP_NETLIST=build/tpa_dual/base/final.v FLAT_BLOCK_NETLIST=build/flow/base/final.v \
+   FLAT_TOP_PARASITICS=build/flat_inputs/top FLAT_BLOCK_PARASITICS=build/flat_inputs/block \
+     scripts/flat_timing.sh
+
+.. list-table:: Flat timing of the routed levels (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+     - Hold TNS
+   * - func, SS
+     - -2.1
+     - -113.1
+     - -8,622
+   * - func, FF
+     - +107.2
+     - -129.7
+     - -21,667
+   * - scan_shift, SS
+     - +4,033.6
+     - -118.4
+     - -9,309
+   * - scan_shift, FF
+     - +4,328.8
+     - -126.7
+     - -21,206
+
+The run ended ``FLAT TIMING FAIL: 4 of 4 sessions``. Each session took 4 to 6
+minutes and peaked at 2.8 GB. Beyond the slack, every session fails its own
+input check: 361 drivers of the top and 833 of each instance have no full
+parasitics, which was not traced, and scan shift leaves 15,722 endpoints
+unconstrained. The setup miss is the block's own FMA path (-2.1 ps, as in the
+block alone). The worst hold paths run from the top's input ports into its
+port registers (``ch1_smp_valid`` to ``_4731_`` at -113.1 ps, ``ch1_coef_ready``
+at FF). Flat, the port budgets count from the register nearest the mean of
+all registers, most of them inside the instances, so these figures differ from
+the top's own analysis. Inside the block, the crossing from ``adapt_cycles``
+to ``s_axi_rdata`` misses hold by 50 ps at SS.
+
+Sign-off run
+------------
+
+``signoff run signoff/tpa_dual.toml --record -j 14`` on this database took 55
+minutes, most of it in the DRC deck over 157 of the die's 782 windows, and
+ended::
+
+   SIGNOFF FAIL tpa_dual (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, corners, parasitics, sdc, constrained, exceptions, record; open: routing, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, rebuilt, goals, faults
+
+The 17 failed checks failed only on their pending rows, written before the
+top had a layout (``nothing fails under the pending row ...: remove the
+row``). Those rows are removed, and a run of the 17 checks alone with the new
+rows (``--only``, ``--out build/signoff/tpa_dual_pending``) is recorded below.
+The open checks stand in ``signoff/pending`` with their figures:
+
+.. list-table:: Misses of the routed top
+   :header-rows: 1
+
+   * - Check
+     - Worst figure
+     - Cause
+   * - slack
+     - setup -260 ps at SS (scan_in[12] to u_channel1/scan_in[4]); hold -22.9 ps at SS and -80.3 ps at FF (u_channel1/coef_value into the coefficient slices, 194 endpoints at FF)
+     - scan inputs over 150 um in half a period; the ``clk`` tree on route parasitics
+   * - clocks
+     - clock-pin slew 277 ps at TT on 168 of 606 pins (limit 60); ``clk`` port registers 50.5 ps from the mean at SS (limit 50)
+     - the ``clk`` tree's leaf nets round ``u_channel1``
+   * - electrical
+     - 9 pins over the 320 ps slew limit, worst ``_4636_/SI`` at 836 ps
+     - long scan and reset nets across the die
+   * - routing
+     - 3 M3 spacings between VSS and net1132 at (38.7, 324.6) um
+     - router stopped after iteration 5
+   * - lvs
+     - one VDD-to-VSS short
+     - not located
+   * - drc
+     - 31,662 V1 enclosures, 1,867 M3 corner spacings and others on the sampled windows
+     - mostly the block's unfinished route inside both instances
+   * - levels
+     - the block's run is SIGNOFF FAIL
+     - the block
+
+The IR drop passes at the top (VDD 0.25%, VSS 1.92%, limit 2%), and summed
+with the block's own run by ``scripts/ir_drop_sum.py`` it is 1.01% on VDD and
+2.58% on VSS, within 3%. Power is 118.5 mW at TT. Every port has a buffer,
+and the top's mutants pass (90% and 70%).
+
 Not checked
 -----------
 
-The detailed route did not finish, so violations, extracted timing, the GDS
-and sign-off of the routed top are not known. The timing figures of the first
-sections rest on provisional views of the unrouted block.
+The top rests on the views of the block's database of ``block_route.rst``,
+whose route is unfinished, so the top must be rebuilt once the repaired block
+is routed. The VDD-to-VSS short was not located, the cause of the hold
+worsening in the global route's repair was not traced, and the 14 M7 spacing
+violations that the router keeps were judged only by the router.
+
+.. image:: top_route.png
+   :alt: Routed top tpa_dual

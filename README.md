@@ -20,18 +20,25 @@ plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 
 ## Status
 
-The RTL is frozen at ab0a8da. The block has been taken through the clock
-trees, global route and two iterations of detailed routing to a final
-database and GDS, with 4,575 routing violations left, and the whole
-`signoff` run has been made on it (SIGNOFF FAIL: routing, drc, lvs, slack and
-electrical fail, mutants open, all listed in signoff/pending). The top
-`tpa_dual` has been placed and routed globally on provisional views of the
-block, and its clock-tree stage stopped in hold repair on the final views,
-so its sign-off run (SIGNOFF FAIL) could judge only its sources: lock,
-design, size, bench, coverage and mutants pass.
-**Neither level is signed off.** The block's figures come from commit 2d52515
-(flow scripts of 0ae8c60, detailed route stopped after iteration 1 with
-`DETAIL_ROUTE_END_ITER=1`) and its sign-off run of that database.
+The RTL is frozen at ab0a8da. **Neither level is signed off.**
+
+The block's final database is still the one of commit 2d52515 (flow scripts
+of 0ae8c60), routed in detail for two iterations with 4,575 routing
+violations left, and its whole `signoff` run is SIGNOFF FAIL (routing, drc,
+lvs, slack and electrical fail, mutants open). Its slew and port-buffer misses
+are now diagnosed and repaired in the flow's ECO stage (a tie cell for each
+constant input, a buffer at each input port), but the repaired block has not
+been routed yet: its route restarts from the guides and takes hours
+([block_eco](runs/block_eco.rst)).
+
+The top `tpa_dual` has been taken on the block's views through its clock
+trees, global and detailed route (17 router violations after iteration 5) to
+a final database and GDS, and its whole `signoff` run has been made on it
+(TOPVERDICT). Its clock tree was balanced on placement estimates that cross
+the instances, so on route parasitics its registers see `clk` up to 150 ps
+late, and hold fails at both corners ([top_layout](runs/top_layout.rst)).
+Flat timing across both levels ran and fails. Every miss of both levels is
+listed in signoff/pending.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -50,31 +57,47 @@ design, size, bench, coverage and mutants pass.
 | Scan shift through every chain | every chain flushes | pass on the final netlist (7 x 1,046 and 1 x 79 flops) | [scan_and_flat_timing](runs/scan_and_flat_timing.rst), 2d52515 |
 | Coverage | 90% lines and branches | 98.5% and 97.5% | signoff coverage, ab0a8da |
 | Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | [function_checks](runs/function_checks.rst) |
-| Static IR drop | 1.0% per rail in the block, 3% summed | 0.77% in the block; the top not measured | signoff ir, 2d52515 |
+| Static IR drop | 1.0% per rail in the block, 3% summed | block 0.77% (VDD) and 0.66% (VSS); top 0.25% and 1.92%; summed 1.01% and 2.58% | signoff ir at both levels, scripts/ir_drop_sum.py |
 | Routing, DRC, LVS | clean | fail: 329 shorts, 21,252 M2 minimum-area misses and 22,147 V1 enclosures from the unfinished route | signoff routing, drc, lvs, 2d52515 |
 | Antennas | clean | not applicable: the kit has no antenna rules | signoff antenna |
-| Flat timing across both levels | met | not run: the top is not routed | |
+| Top `tpa_dual`: setup and hold after routing | met | setup -260 ps at SS (scan inputs of `u_channel1`), hold -22.9 ps at SS and -80.3 ps at FF | signoff slack on the top, [top_layout](runs/top_layout.rst), flow of febbeeb |
+| Top routing | no violation | 17 after iteration 5 (3 M3 spacings in signoff's check), one VDD-to-VSS short in LVS | signoff routing and lvs on the top, [top_layout](runs/top_layout.rst) |
+| Top clock pins, skew between an instance's `clk` and `axi_clk` | at most 25 ps | -42.1 ps at SS (`u_channel1`), 25.1 ps at FF (`u_channel0`) | scripts/clock_report.tcl with `DESIGN=tpa_dual` on the top's final database and SPEF |
+| Flat timing across both levels | met | fail: setup -2.1 ps (func, SS), hold -113.1 ps (SS) and -129.7 ps (FF), and drivers without parasitics in each level | scripts/flat_timing.sh, [top_layout](runs/top_layout.rst) |
 
 ## Open items
 
-- Detailed routing was stopped after iteration 1 with 4,575 violations, so
-  the final database and GDS are not clean, and signoff's routing, drc and lvs
-  fail on them. Each iteration takes about 50
-  minutes on twelve threads, and the counts fell from 28,358 to 4,575, so the
-  next run routes to the end. The ECO stage then repairs the last setup and
-  hold misses (-2.1 ps setup at SS, -2.7 ps hold at FF).
+- The repaired block (tie cells, port buffers, timing repair) must be routed
+  in detail to the end by `make -C flow eco_route`, in a session of its own
+  because the router starts again from the guides. Then the final database,
+  the views and a new sign-off run follow, and the top is rebuilt on the new
+  views. The first two passes took 40 and 50 minutes on twelve threads, and
+  the router's many M2 end-of-line violations and its 30 GB of memory are not
+  yet understood.
+- The block's global-route and detailed-placement stages now count overflow
+  from the report's entries. Their inputs changed, so the next `make` reruns
+  the block from detailed placement.
+- The top's `clk` tree: its port stands on the south edge, its trunk crosses
+  `u_channel0` and its leaves reach the registers east of `u_channel1`. The
+  tree builder sized it on estimates that cross the instances, so the top's
+  registers see `clk` up to 744 ps at SS against the 594 ps it was balanced
+  for. The clock ports, the register placement and the tree on route
+  parasitics must be reworked.
+- The top's scan inputs of `u_channel1` miss setup by up to 260 ps on about
+  150 um of wire in half a clock period.
+- The top's router keeps 14 M7 spacing violations between wires on reserved
+  tracks over `u_channel0` and the floorplan's 80 nm M7 blockages, which want
+  72 nm of space. The final database drops the blockages, and signoff's
+  routing check does not see them.
+- One VDD-to-VSS short in the top's LVS, not yet located.
+- Flat timing reads the block's SPEF from its views and the top's from its
+  finish stage, because signoff keeps no SPEF, and 361 top drivers and 833 of
+  each instance have no full parasitics there.
 - The clock gates' branches are balanced only where they arrive early. The
   late multiplier of lag cell 6 arrives 60 ps after the ungated registers,
   which sets a register skew of 104 ps.
-- The top has been placed, clock-balanced and routed globally on provisional
-  views of the block (setup +11.4 ps, hold +16.1 ps at SS and +10.1 ps at FF),
-  but not detailed-routed. Its sign-off run, the flat timing across both
-  levels and the IR drop summed over both levels are not done.
-- The flow inserts no port buffers, so 11 inputs meet logic directly
-  (signoff electrical), and 849 pins exceed the slew limit on nets that are
-  not yet diagnosed.
-- Nine M2 shapes of the database are missing from the GDS streamed from the
-  DEF.
+- Nine M2 shapes of the block's database are missing from the GDS streamed
+  from the DEF.
 - One mutant short of the 85% bar over all modules: the five survivors cannot
   be reached by any legal input (signoff/pending gives each reason).
 - CI takes about 45 minutes against the aim of 20 minutes, mostly in
