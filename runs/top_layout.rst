@@ -413,8 +413,12 @@ ended::
 
 The 17 failed checks failed only on their pending rows, written before the
 top had a layout (``nothing fails under the pending row ...: remove the
-row``). Those rows are removed, and a run of the 17 checks alone with the new
-rows (``--only``, ``--out build/signoff/tpa_dual_pending``) is recorded below.
+row``). Those rows are removed. A run of the 17 checks alone with the new rows
+(``--only ... --out build/signoff/tpa_dual_pending``, 6 minutes) passed all
+of them but antenna, which does not apply to the kit::
+
+   SIGNOFF PARTIAL tpa_dual (not signed off): 16 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, size, frozen, routing, drc, lvs, slack, clocks, electrical, rebuilt, levels, goals, faults
+
 The open checks stand in ``signoff/pending`` with their figures:
 
 .. list-table:: Misses of the routed top

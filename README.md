@@ -31,13 +31,17 @@ constant input, a buffer at each input port), but the repaired block has not
 been routed yet: its route restarts from the guides and takes hours
 ([block_eco](runs/block_eco.rst)).
 
-The top `tpa_dual` has been taken on the block's views through its clock
-trees, global and detailed route (17 router violations after iteration 5) to
-a final database and GDS, and its whole `signoff` run has been made on it
-(TOPVERDICT). Its clock tree was balanced on placement estimates that cross
-the instances, so on route parasitics its registers see `clk` up to 150 ps
-late, and hold fails at both corners ([top_layout](runs/top_layout.rst)).
-Flat timing across both levels ran and fails. Every miss of both levels is
+The top `tpa_dual` has been taken on the views of that database through its clock trees,
+global and detailed route (17 router violations after iteration 5) to a final
+database and GDS, with the flow of commit febbeeb, and its whole `signoff`
+run has been made on it. It is SIGNOFF FAIL: slack, clocks, electrical,
+routing, drc and lvs stay open, and 17 checks failed only on pending rows
+written before the layout existed, which pass in a run of those checks alone
+once the rows are removed. Its clock tree was balanced on placement estimates
+that cross the instances, so on route parasitics its registers see `clk` up to
+150 ps late, and hold fails at both corners
+([top_layout](runs/top_layout.rst)). Flat timing across both levels fails,
+and the IR drop summed over both levels passes. Every miss of both levels is
 listed in signoff/pending.
 
 | Target | Limit | Measured | Run and commit |
