@@ -223,15 +223,35 @@ Run from the project's root, each command below exits with status 1::
 The crafted top has no clock tree, so both channels miss. Only the eight
 buffers separate ``u_channel1`` from ``u_channel0`` (400 ps at SS).
 
+Figures on the routed top
+-------------------------
+
+The clock report and the IR sum then ran on the routed top (flow of commit
+febbeeb) and on both levels' sign-off runs. The clock report read the top's
+final database with the SPEF of its finish stage and the block's views of each
+corner. It fails both corners, each on one channel::
+
+   clock_report: slow u_channel0 clk 276.6 ps, axi_clk 289.6 ps, skew 13.0 ps (limit 25)
+   clock_report: slow u_channel1 clk 252.5 ps, axi_clk 210.5 ps, skew -42.1 ps (limit 25)
+   clock_report: FAIL u_channel1 clk to axi_clk skew -42.1 ps
+   clock_report: fast u_channel0 clk 156.6 ps, axi_clk 181.6 ps, skew 25.1 ps (limit 25)
+   clock_report: FAIL u_channel0 clk to axi_clk skew 25.1 ps
+
+``make ir-drop-sum`` read the block's run of ``block_route.rst`` and the top's
+run of ``top_layout.rst``, and passes::
+
+   ir_drop_sum: VDD block 0.765% + top 0.247% = 1.012% (limit 3.0%) ok
+   ir_drop_sum: VSS block 0.658% + top 1.920% = 2.579% (limit 3.0%) ok
+   ir_drop_sum: PASS
+
 Not checked
 -----------
 
-- No script has passed on a final database, because neither level has one. The
-  figures above are from detailed placement and from the 12-tap trial tree.
-- The 25 ps comparison has run only on the crafted top, with the provisional
-  block views in build/tpa_dual/provisional.
-- The IR sum has run only on the crafted reports and on the current block
-  report, which has no ``ir`` check. The item names ``drop/VDD`` and
-  ``drop/VSS`` and the text ``0.82 % (at most 1), ...`` follow what ``signoff``
-  1.6d writes, and any other form fails the script.
+- The SLVT share, outline and block clock figures above are from detailed
+  placement and from the 12-tap trial tree. The block's final database has its
+  own figures in the README, from the same scripts.
+- ``make own-checks`` hands the clock report signoff's SPEF when it exists,
+  but signoff keeps none after its run, so the report would fall back to
+  estimated parasitics. The top's clock report above was therefore run by hand
+  with ``SPEF=build/tpa_dual/base/final.spef``.
 - ``make signoff`` has not been run. Its steps were read with ``make -n`` only.
