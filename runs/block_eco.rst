@@ -10,10 +10,11 @@ iterations.
 Causes
 ------
 
-The 849 pins over the slew limit were nearly all on tie nets. Synthesis
-leaves one tie cell for each constant of a module, and twenty tie cells drove
-every constant input of the block. One of them drove 702 gate inputs across
-the error unit::
+The worst of the 849 pins over the slew limit sit on a tie net, and the
+count fits tie nets too: twenty tie cells drove all 905 constant inputs of the
+block, because synthesis leaves one tie cell for each constant of a module.
+The pins were not matched one by one. One tie cell drove 702 gate inputs
+across the error unit::
 
    u_error_unit/_05262_ driver u_error_unit/_10883_ TIELOx1_ASAP7_75t_L L
    u_error_unit/_05262_ iterms 703 sigtype SIGNAL dont_touch 0
@@ -43,8 +44,8 @@ and then:
   ``scan_en`` free (1 slew buffer, 4 resized cells, 326 hold buffers);
 * frees the resized cells, legalizes, and routes the changed nets globally.
 
-It changed 1,247 cells on 1,615 nets. Two faults of the first version
-stopped it. A locked cell that the repair sized up overlapped its neighbour,
+It changed 1,247 cells on 1,615 nets. A fault of the first version stopped
+it. A locked cell that the repair sized up overlapped its neighbour,
 and the legalizer could move neither (``DPL-0033``). The resized cells are now
 freed before legalization.
 
