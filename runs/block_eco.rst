@@ -83,6 +83,20 @@ lower its memory. The first route needed about 40 and 50 minutes for its first
 two passes alone on an idle machine, so the block needs a run of several
 hours before its repaired route, its views and a new sign-off run exist.
 
+Once the top's sign-off run had ended, ``flow/scripts/eco_route.tcl`` was
+run again alone on twelve threads (directly, since the stamps of the earlier
+stages had changed) to measure its first pass, and stopped by hand at the
+start of the second::
+
+   [INFO DRT-0199]   Number of violations = 5857.
+   Short                0    323     11    223      1    105      7     28      0      2
+   eolKeepOut           0   1788      0    202      0    302      0     12      0      0
+   [INFO DRT-0267] cpu time = 08:23:29, elapsed time = 00:48:35, memory = 31487.16 (MB), peak = 34805.09 (MB)
+
+The first pass left 5,857 violations, against 28,358 after the first pass of
+the first route, at about the same time and memory. The cause of the drop was
+not studied. The repaired block no longer has the 702-input tie net.
+
 Overflow count
 --------------
 
