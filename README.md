@@ -75,9 +75,9 @@ listed in signoff/pending.
   in detail to the end by `make -C flow eco_route`, in a session of its own
   because the router starts again from the guides. Then the final database,
   the views and a new sign-off run follow, and the top is rebuilt on the new
-  views. The first two passes took 40 and 50 minutes on twelve threads, and
-  the router's many M2 end-of-line violations and its 30 GB of memory are not
-  yet understood.
+  views. Its first pass left 5,857 violations in 49 minutes on twelve
+  threads, against 28,358 in the first route, and the router's M2
+  end-of-line violations and its 35 GB of memory are not yet understood.
 - The block's global-route and detailed-placement stages now count overflow
   from the report's entries. Their inputs changed, so the next `make` reruns
   the block from detailed placement.
