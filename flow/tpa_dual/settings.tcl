@@ -48,6 +48,11 @@ set group_reach 10.0
 set clock_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set hold_margin 12
+# The port registers stand in rows along the edges, up to 90 um from the channel.
+# Left to itself the tree builder clustered only axi_clk, and clk's leaves drove up
+# to 13 registers over 65 x 81 um, whose routed wires gave 277 ps of slew at TT.
+set cluster_size 10
+set cluster_diameter 30
 
 # Scan
 # Chains 16 and 17 take the top's own clk and axi_clk flops.

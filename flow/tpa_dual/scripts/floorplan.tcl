@@ -84,24 +84,29 @@ foreach name {u_channel0 u_channel1} {
   }
 
   # Leave the reserved M7 tracks open and block the two tracks between them
-  # Each blockage reaches a quarter of a wire's width past the centres of those
-  # two tracks. That blocks both, and keeps it a full spacing away from the reserved
-  # tracks, so the global router still counts them free.
+  # Each of those tracks gets a blockage of its own, one nanometre narrower on each
+  # side than a wire, so that any wire on it overlaps the blockage. A blockage
+  # across both tracks would be wider than a wire and want 72 nm of space from the
+  # wires on the reserved tracks beside it (the layer's spacing table), which the
+  # track pitch does not leave. The narrow ones keep 33 nm, over the 32 nm spacing
+  # of a minimum-width shape, so the routers count the reserved tracks free.
   set layer [$tech findLayer $reserved_layer]
   set grid [$block findTrackGrid $layer]
   set origin [lindex [$grid getGridX] 0]
   set pitch [expr {[lindex [$grid getGridX] 1] - $origin}]
-  set half_width [expr {[$layer getWidth] / 4}]
+  set half_width [expr {[$layer getWidth] / 2 - [dbu 0.001]}]
   set first [expr {$origin + int(ceil(double([$box xMin] - $origin) / $pitch)) * $pitch}]
   if {$first - [$box xMin] != $origin} {
     error "$name is not on the reserved M7 grid"
   }
   for {set x $first} {$x < [$box xMax]} {incr x [expr {$reserved_every * $pitch}]} {
-    set x0 [expr {$x + $pitch - $half_width}]
-    set x1 [expr {min($x + 2 * $pitch + $half_width, [$box xMax])}]
-    if {$x0 >= $x1} continue
-    odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]
-    incr blocked
+    foreach track [list [expr {$x + $pitch}] [expr {$x + 2 * $pitch}]] {
+      set x0 [expr {$track - $half_width}]
+      set x1 [expr {min($track + $half_width, [$box xMax])}]
+      if {$x0 >= $x1} continue
+      odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]
+      incr blocked
+    }
   }
 }
 puts "tpa_dual: $blocked routing blockages over the instances"

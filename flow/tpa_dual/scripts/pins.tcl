@@ -19,7 +19,14 @@ proc partner_pin {port} {
 }
 
 # Sort the ports by edge and wanted position
-# The netlist splits the buses, so a port's name carries escaped brackets.
+# The netlist splits the buses, so a port's name carries escaped brackets. A port
+# whose instance pin faces the channel between the instances goes on the nearer
+# side edge at the channel, so that its path runs along the channel, where it can
+# be buffered, and does not cross an instance.
+set channel_low [[[$block findInst u_channel0] getBBox] yMax]
+set channel_high [[[$block findInst u_channel1] getBBox] yMin]
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set pin_tolerance [dbu 1.0]
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -35,6 +42,12 @@ foreach bterm [$block getBTerms] {
     lassign [split $partner /] inst_name pin_name
     set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
     set wanted [expr {$edge in {west east} ? [$box yCenter] : [$box xCenter]}]
+    if {$edge eq "south" && [$box yCenter] >= $channel_low - $pin_tolerance &&
+        [$box yCenter] <= $channel_high + $pin_tolerance} {
+      set edge [expr {[$box xCenter] < $die_middle ? "west" : "east"}]
+      set wanted [expr {($channel_low + $channel_high) / 2}]
+      puts "tpa_dual: $port faces the channel from $partner, placed on the $edge edge"
+    }
   } else {
     set wanted [expr {([$die xMin] + [$die xMax]) / 2}]
   }

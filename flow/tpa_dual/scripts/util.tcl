@@ -95,6 +95,20 @@ proc buffer_loads {net loads master_name name x y} {
   return $inst
 }
 
+# A point 3 um inside the die from a port, where the port's own buffers stand
+proc port_inside {port} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [um [$box xCenter]]
+  set y [um [$box yCenter]]
+  set step 3.0
+  if {[$box xMin] <= [$die xMin]} { return [list [expr {$x + $step}] $y] }
+  if {[$box xMax] >= [$die xMax]} { return [list [expr {$x - $step}] $y] }
+  if {[$box yMin] <= [$die yMin]} { return [list $x [expr {$y + $step}]] }
+  return [list $x [expr {$y - $step}]]
+}
+
 # Instance clock pins, each driven from its port by a buffer of its own
 set instance_pins {u_channel0/clk u_channel1/clk u_channel0/axi_clk u_channel1/axi_clk}
 
@@ -107,12 +121,13 @@ proc pin_arrival {name} {
 }
 
 # Loads at the root of a clock's register tree, past any delay buffers
+# The walk stops at the tree's own driver, so that delay buffers go ahead of it.
 proc register_roots {clock} {
   set net [[ord::get_db_block] findNet $clock]
   while {1} {
     set loads {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![string match *_driver [[$iterm getInst] getName]]} {
+      if {[$iterm isInputSignal] && ![string match u_channel*_driver [[$iterm getInst] getName]]} {
         lappend loads $iterm
       }
     }
@@ -167,12 +182,12 @@ proc balance_clocks {parasitics stage} {
       if {$pass == 1} {
         puts "tpa_dual: $clock register tree starts at [join [lmap iterm $roots {[$iterm getInst] getName}] {, }]"
       }
-      set port_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+      lassign [port_inside $clock] port_x port_y
       set wanted [expr {$pin_target + [dict get $insertion $clock]}]
       while {[mean_clock_arrival $clock slow] < $wanted - $half_step} {
         if {[incr count] > 100} { error "clock balance needs over 100 delay buffers" }
         buffer_loads [[lindex $roots 0] getNet] $roots $delay_buffer clock_delay_${stage}_$count \
-          [um [$port_box xCenter]] [expr {[um [$port_box yCenter]] + 3.0}]
+          $port_x $port_y
         estimate_parasitics -$parasitics
       }
     }
