@@ -167,15 +167,18 @@ $(RUN_DIR)/final.odb: $(RUN_DIR)/finish.sum
 
 # Stream the GDS with KLayout
 # The technology file names its LEFs relative to the DEF's folder, so it is written
-# beside the DEF. Without that the GDS loses its vias with only a warning.
+# beside the DEF. Without that the GDS loses its vias with only a warning. The DEF
+# streamed is cleared of the router's end stubs, which KLayout would join into the
+# wire before them and so cut that wire's end extension.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-$(RUN_DIR)/final.gds: $(RUN_DIR)/final.odb
+$(RUN_DIR)/final.gds: $(RUN_DIR)/final.odb $(FLOW_DIR)/scripts/stream_def.py
+	python3 $(FLOW_DIR)/scripts/stream_def.py $(RUN_DIR)/final.def $(RUN_DIR)/final.stream.def | tail -1
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(RUN_DIR)/klayout.lyt \
 	  --reference-dir $(RUN_DIR) --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tpa -rd in_def=$(RUN_DIR)/final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tpa -rd in_def=$(RUN_DIR)/final.stream.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  -rd seal_file= -rd layer_map= -rd out_file=$(RUN_DIR)/final.tmp.gds -rd tech_file=$(RUN_DIR)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/gds.log

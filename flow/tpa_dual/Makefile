@@ -80,7 +80,7 @@ CTS_INPUTS := $(RUN_DIR)/3_place.odb $(COMMON) $(SCRIPT_DIR)/cts.tcl
 GLOBAL_ROUTE_INPUTS := $(RUN_DIR)/4_cts.odb $(COMMON) $(SCRIPT_DIR)/global_route.tcl
 DETAIL_ROUTE_INPUTS := $(RUN_DIR)/5_global_route.odb $(COMMON) $(SCRIPT_DIR)/detail_route.tcl
 FINISH_INPUTS := $(RUN_DIR)/6_detail_route.odb $(COMMON) $(SCRIPT_DIR)/finish.tcl
-GDS_INPUTS := $(RUN_DIR)/final.def $(BLOCK_GDS) $(BLOCK_LEF)
+GDS_INPUTS := $(RUN_DIR)/final.def $(BLOCK_GDS) $(BLOCK_LEF) $(PROJECT_DIR)/flow/scripts/stream_def.py
 
 .PHONY: layout floorplan bumps place cts global_route detail_route finish gds early_views FORCE
 layout: gds
@@ -161,16 +161,18 @@ $(RUN_DIR)/final.def: $(RUN_DIR)/final.odb
 
 # Stream the GDS with KLayout, the block's GDS merged in
 # The technology file names its LEFs relative to the DEF's folder, so it is written
-# beside the DEF. Without that the GDS loses its vias with only a warning.
+# beside the DEF. Without that the GDS loses its vias with only a warning. The
+# router's end stubs are taken out of the DEF first, as for the block.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 gds: $(RUN_DIR)/final.gds
 $(RUN_DIR)/final.gds: $(RUN_DIR)/gds.sum
+	python3 $(PROJECT_DIR)/flow/scripts/stream_def.py $(RUN_DIR)/final.def $(RUN_DIR)/final.stream.def | tail -1
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(RUN_DIR)/klayout.lyt \
 	  --reference-dir $(RUN_DIR) --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(BLOCK_LEF)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tpa_dual -rd in_def=$(RUN_DIR)/final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tpa_dual -rd in_def=$(RUN_DIR)/final.stream.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(BLOCK_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd out_file=$(RUN_DIR)/final.tmp.gds -rd tech_file=$(RUN_DIR)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/gds.log
