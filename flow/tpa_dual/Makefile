@@ -78,7 +78,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(COMMON) $(addprefix $(SCRIPT_DIR)/,floorplan.tc
 PLACE_INPUTS := $(RUN_DIR)/2_floorplan.odb $(COMMON) $(addprefix $(SCRIPT_DIR)/,place.tcl scan_stitch.tcl)
 CTS_INPUTS := $(RUN_DIR)/3_place.odb $(COMMON) $(SCRIPT_DIR)/cts.tcl
 GLOBAL_ROUTE_INPUTS := $(RUN_DIR)/4_cts.odb $(COMMON) $(SCRIPT_DIR)/global_route.tcl
-DETAIL_ROUTE_INPUTS := $(RUN_DIR)/5_global_route.odb $(COMMON) $(SCRIPT_DIR)/detail_route.tcl
+DETAIL_ROUTE_INPUTS := $(RUN_DIR)/5_global_route.odb $(COMMON) $(SCRIPT_DIR)/detail_route.tcl $(PROJECT_DIR)/flow/scripts/extract.tcl
 FINISH_INPUTS := $(RUN_DIR)/6_detail_route.odb $(COMMON) $(SCRIPT_DIR)/finish.tcl
 GDS_INPUTS := $(RUN_DIR)/final.def $(BLOCK_GDS) $(BLOCK_LEF) $(PROJECT_DIR)/flow/scripts/stream_def.py
 

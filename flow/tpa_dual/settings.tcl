@@ -47,6 +47,7 @@ set group_reach 10.0
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
+set fine_delay_buffer BUFx2_ASAP7_75t_L
 set hold_margin 12
 # The port registers stand in rows along the edges, up to 90 um from the channel.
 # Left to itself the tree builder clustered only axi_clk, and clk's leaves drove up

@@ -40,5 +40,35 @@ puts $figures "detail_route violations $violations"
 puts $figures "detail_route runtime_s [expr {[clock seconds] - $stage_start}]"
 close $figures
 puts "tpa_dual: detail_route violations $violations"
+write_db $run_dir/6_routed.odb
+
+# Balance the clocks on the extracted route
+# The global route's estimate put the instance pins up to 60 ps from where the
+# extracted route does. The router in this session can add a few buffers without
+# routing the top again, which a new session would do, so the balance is made
+# here, on a SPEF extracted in a session of its own.
+set spef $run_dir/6_routed.spef
+exec env EXTRACT_ODB=$run_dir/6_routed.odb EXTRACT_SPEF=$spef \
+  openroad -no_init -exit $flow_dir/scripts/extract.tcl > $run_dir/logs/detail_route_extract.log 2>@1
+read_spef $spef
+set added [balance_routed_clocks]
+if {$added > 0} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
+    close $report
+  }
+  puts "tpa_dual: detail_route violations after the balance $violations"
+}
+set figures [open $run_dir/figures.txt a]
+puts $figures "detail_route balance_buffers $added"
+puts $figures "detail_route balanced_violations $violations"
+puts $figures "detail_route balanced_runtime_s [expr {[clock seconds] - $stage_start}]"
+close $figures
 puts "tpa_dual: detail_route runtime_s [expr {[clock seconds] - $stage_start}]"
 write_db $run_dir/6_detail_route.odb

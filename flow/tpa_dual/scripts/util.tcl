@@ -109,6 +109,90 @@ proc port_inside {port} {
   return [list $x [expr {$y - $step}]]
 }
 
+# Delay of a cell's arc from A to Y at the slow corner, in ps
+proc buffer_delay {inst_name} {
+  return [expr {[pin_arrival $inst_name/Y] - [pin_arrival $inst_name/A]}]
+}
+
+# Balance the clocks on a routed top with parasitics read
+# Each instance's earlier clock pin gets delay buffers ahead of its driver at the
+# port, and each register tree ahead of its own driver, so that no routed wire
+# changes but the short ones at the ports. The buffers are counted from the delay
+# of the last one in clk's register chain, which drives a driver of the same size.
+# The cells already placed are locked while the new ones are legalized.
+proc balance_routed_clocks {} {
+  global delay_buffer
+  set block [ord::get_db_block]
+  set chain_end [[lindex [register_roots clk] 0] getInst]
+  set upstream [[[[$chain_end findITerm A] getNet] getFirstOutput] getInst]
+  if {![string match clock_delay_* [$upstream getName]]} {
+    error "clk's register chain has no delay buffer ahead of [$chain_end getName]"
+  }
+  set step [buffer_delay [$upstream getName]]
+  puts [format "tpa_dual: a delay buffer adds %.1f ps" $step]
+
+  # Count the buffers for each driver
+  set plan {}
+  set pin_targets {}
+  foreach inst_name {u_channel0 u_channel1} {
+    set clk_arrival [pin_arrival $inst_name/clk]
+    set axi_arrival [pin_arrival $inst_name/axi_clk]
+    puts [format "tpa_dual: routed %s clk %.1f ps, axi_clk %.1f ps" $inst_name $clk_arrival $axi_arrival]
+    set skew [expr {$axi_arrival - $clk_arrival}]
+    set count [expr {round(abs($skew) / $step)}]
+    set late_pin [expr {$skew > 0 ? "axi_clk" : "clk"}]
+    set early_pin [expr {$skew > 0 ? "clk" : "axi_clk"}]
+    if {$count > 0} { lappend plan ${inst_name}_${early_pin}_driver $count }
+    lappend pin_targets [expr {max($clk_arrival, $axi_arrival) + ($count * $step - abs($skew)) / 2}]
+  }
+  set pin_target [expr {([lindex $pin_targets 0] + [lindex $pin_targets 1]) / 2}]
+  foreach clock {clk axi_clk} {
+    set mean [mean_clock_arrival $clock slow]
+    set wanted [expr {$pin_target + [block_insertion $clock]}]
+    set count [expr {max(0, round(($wanted - $mean) / $step))}]
+    puts [format "tpa_dual: routed %s register mean %.1f ps, wanted %.1f ps" $clock $mean $wanted]
+    if {$count > 0} { lappend plan ${clock}_register_driver $count }
+  }
+
+  # Put the buffers in with everything else locked
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set added 0
+  foreach {driver_name count} $plan {
+    set driver [$block findInst $driver_name]
+    set port [expr {[string match *axi_clk_* $driver_name] ? "axi_clk" : "clk"}]
+    for {set index 0} {$index < $count} {incr index} {
+      set input [$driver findITerm A]
+      buffer_loads [$input getNet] [list $input] $delay_buffer clock_delay_route_[incr added] \
+        {*}[port_inside $port]
+    }
+    puts "tpa_dual: $count delay buffers ahead of $driver_name"
+  }
+  if {$added > 0} { detailed_placement }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $added
+}
+
+# Take out a buffer that buffer_loads put in
+proc unbuffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 # Instance clock pins, each driven from its port by a buffer of its own
 set instance_pins {u_channel0/clk u_channel1/clk u_channel0/axi_clk u_channel1/axi_clk}
 
@@ -142,11 +226,13 @@ proc register_roots {clock} {
 # registers to that arrival plus the block's insertion delay, so that the top's
 # registers see the clock when the block's own do. Where a register tree is already
 # later than that, the pins are brought to it instead. Each step adds one delay
-# buffer, so the arrivals end within half a buffer's delay of their targets. A
+# buffer, so the arrivals end within half a buffer's delay of their targets. The
+# instance pins take a smaller buffer for the last step, since the paths between
+# clk and axi_clk inside an instance see the skew between its two pins whole. A
 # buffer at a register root loads the port again, so the passes repeat until none
 # is added.
 proc balance_clocks {parasitics stage} {
-  global delay_buffer
+  global delay_buffer fine_delay_buffer
   set block [ord::get_db_block]
   set insertion [dict create]
   foreach clock {clk axi_clk} {
@@ -163,6 +249,7 @@ proc balance_clocks {parasitics stage} {
   }
   puts [format "tpa_dual: instance pins to %.1f ps" $pin_target]
   set half_step 10.0
+  set fine_half_step 8.0
   set count 0
   for {set pass 1} {$pass <= 4} {incr pass} {
     set added $count
@@ -170,12 +257,29 @@ proc balance_clocks {parasitics stage} {
       lassign [split $name /] inst_name pin_name
       set iterm [[$block findInst $inst_name] findITerm $pin_name]
       set box [$iterm getBBox]
-      while {[pin_arrival $name] < $pin_target - $half_step} {
+      while {[set gap [expr {$pin_target - [pin_arrival $name]}]] > $fine_half_step} {
         if {[incr count] > 100} { error "clock balance needs over 100 delay buffers" }
-        buffer_loads [$iterm getNet] [list $iterm] $delay_buffer clock_delay_${stage}_$count \
-          [um [$box xCenter]] [um [$box yCenter]]
+        set inst [buffer_loads [$iterm getNet] [list $iterm] $delay_buffer clock_delay_${stage}_$count \
+          [um [$box xCenter]] [um [$box yCenter]]]
         estimate_parasitics -$parasitics
+        set large_error [expr {abs($pin_target - [pin_arrival $name])}]
+
+        # Keep whichever buffer ends nearer the target, or none
+        $inst swapMaster [[ord::get_db] findMaster $fine_delay_buffer]
+        estimate_parasitics -$parasitics
+        set small_error [expr {abs($pin_target - [pin_arrival $name])}]
+        if {$small_error <= $large_error && $small_error < $gap} continue
+        if {$large_error < $small_error && $large_error < $gap} {
+          $inst swapMaster [[ord::get_db] findMaster $delay_buffer]
+          estimate_parasitics -$parasitics
+          continue
+        }
+        unbuffer $inst
+        estimate_parasitics -$parasitics
+        incr count -1
+        break
       }
+      puts [format "tpa_dual: pass %d %s at %.1f ps" $pass $name [pin_arrival $name]]
     }
     foreach clock {clk axi_clk} {
       set roots [register_roots $clock]
