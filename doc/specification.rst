@@ -936,6 +936,14 @@ of the macros), and M8 straps that are the block's power pins. Via stacks
 through M7 avoid the reserved tracks. The top adds M9 straps across both
 instances.
 
+The rails join the M5 straps through a via stack at every rail crossing, about
+42,600 of them. Each stack is one cut wide and stands on an M3 track, so that
+it takes three M3 tracks for 28 nm and leaves the rest free. The M5 straps are
+spaced 0.096 um apart with an offset of 0.297 um for that reason. Stacks as
+wide as the strap, off the track grid, blocked up to six tracks at each rail,
+and the detailed router's spacing misses to them did not clear. A single cut
+carries about 5 uA, which adds well under 0.1% to the drop.
+
 The specification's static IR drop limit of 3% per rail is shared between the
 levels because their drops add. The block gets 1.0%, fed only where the top's
 M9 straps cross its M8 pins, and the top gets 2.0%, fed at bumps no more than
@@ -987,18 +995,20 @@ a share of each layer's tracks in reserve for the detailed router: 55% on M2,
 a flat 25% left the detailed router with 34,000 violations there while M6 and
 M7 stayed almost empty. After global routing, setup and hold are repaired
 again with the routes' parasitics, and the changed nets are routed
-incrementally. The detailed router then makes its first two passes on twelve
-threads.
+incrementally. Each constant input has a tie cell of its own and every input
+port but the clocks drives one BUFx4 placed at the port, both added before the
+setup repair after placement. The detailed router then runs on twelve threads
+for two passes (``DETAIL_ROUTE_END_ITER``), so that the stage ends in a known
+time with its violations counted.
 
 An ECO stage follows on that route. It extracts the wires in a session of its
 own, because extraction drops the router's patches from the database in
-memory. With every placed cell locked, it gives each constant input a tie
-cell of its own, puts a BUFx4 at every input port but the clock, repairs slew,
-setup with 5 ps of margin and hold with 12 ps, frees the resized cells and
-legalizes the new ones. The changed nets are then routed globally. A detailed
-route in a new session starts again from the guides, so the last stage
-(``eco_route``) routes the whole block again, to the end, in a session of its
-own.
+memory. With every placed cell locked, it repairs slew, setup with 5 ps of
+margin and hold with 12 ps, frees the resized cells and legalizes the new
+ones. The changed nets are routed globally and then in detail in the same
+session, where the router takes only the nets that the incremental global
+route marked. In a new session the router would pass over the whole block
+again, which takes about 50 minutes a pass.
 
 Design for test
 ===============
@@ -1150,7 +1160,11 @@ Pins of the top
 
 Each port is placed on its edge across from the instance pin that its
 register serves. Where two ports would share a track, the later one is moved
-along the edge to the second track after it.
+along the edge to the second track after it. A south port whose instance pin
+faces the channel between the instances (``axi_clk``, ``axi_aresetn`` and the
+scan ports of chains 8 to 15) goes on the nearer side edge at the channel's
+height instead, on M4, so that its path runs along the channel and crosses no
+instance.
 
 .. list-table::
    :header-rows: 1
@@ -1184,8 +1198,17 @@ Clock tree of the top
 The tree builder would put the instances on a macro tree of their own, so
 their four clock pins are taken off the clock nets before the trees are
 built. The trees of the top's own registers are then built from LVT BUFx12
-buffers for M5 wires, and each instance pin is driven from its port by a
-BUFx12 of its own that stands at the port.
+buffers for M5 wires, each from a BUFx12 of its own at the port
+(``clk_register_driver``, ``axi_clk_register_driver``), and each instance pin is
+driven from its port by a BUFx12 of its own that stands at the port.
+
+``clk`` has too few registers for the tree builder to cluster them, so its
+H-tree leaves would drive the port registers straight, up to 13 of them over
+65 x 81 um, and the routed leaf wire gave 277 ps of slew at TT. The flow
+therefore cuts each leaf's registers in halves across their longer side until
+a group holds at most 10 registers within 30 um, and gives each group a buffer
+of its own. The tree builder clusters the sinks with the same size and
+diameter.
 
 The top's registers must see the clock when the instances' registers do. The
 flow reads each clock's insertion delay from the ``max_clock_tree_path`` of
@@ -1197,9 +1220,19 @@ time until:
   before that pin arrival plus the insertion delay.
 
 Where a register tree already arrives later than that, the instance pins are
-delayed to match it instead. Until the tree is built, the top's registers
-carry the insertion delay as ideal clock latency. The views are inputs of the
-stage, so make builds the tree again when they change.
+delayed to match it instead. The last step at an instance pin takes a BUFx2
+where that lands nearer the target. Until the tree is built, the top's
+registers carry the insertion delay as ideal clock latency. The views are
+inputs of the stage, so make builds the tree again when they change.
+
+The global router's estimate put the instance pins up to 60 ps from where the
+extracted route does, and a balance made on it left 59 ps between the two
+instances' ``clk`` pins. The detailed-route stage therefore balances the pins
+once more on the extracted route, in the same session as the router. It adds
+BUFx4 delay buffers at the ports ahead of the earlier pin drivers and the
+register drivers, with every other cell locked, so that no routed wire
+changes but the short ones at the ports, and routes the new nets
+incrementally.
 
 The port budgets count from a register about 600 ps down the top's tree, and
 the 5% derates on that path cost each input about 60 ps of hold that no

@@ -105,17 +105,15 @@ CTS_INPUTS := $(RUN_DIR)/5_detail.odb $(COMMON) $(FLOW_DIR)/scripts/cts.tcl
 GLOBAL_ROUTE_INPUTS := $(RUN_DIR)/6_cts.odb $(COMMON) $(FLOW_DIR)/scripts/global_route.tcl
 DETAIL_ROUTE_INPUTS := $(RUN_DIR)/7_global_route.odb $(COMMON) $(FLOW_DIR)/scripts/detail_route.tcl
 ECO_INPUTS := $(RUN_DIR)/8_detail_route.odb $(COMMON) $(addprefix $(FLOW_DIR)/scripts/,eco.tcl eco_util.tcl extract.tcl)
-ECO_ROUTE_INPUTS := $(RUN_DIR)/9_eco_placed.odb $(COMMON) $(addprefix $(FLOW_DIR)/scripts/,eco_route.tcl eco_util.tcl extract.tcl)
 FINISH_INPUTS := $(RUN_DIR)/9_eco.odb $(COMMON) $(FLOW_DIR)/scripts/finish.tcl
 CLOCK_REPORT := $(PROJECT_DIR)/scripts/clock_report.tcl
 
-.PHONY: cts global_route detail_route eco eco_route finish clock_report
+.PHONY: cts global_route detail_route eco finish clock_report
 
 $(RUN_DIR)/cts.sum: $(RUN_DIR)/5_detail.odb
 $(RUN_DIR)/global_route.sum: $(RUN_DIR)/6_cts.odb
 $(RUN_DIR)/detail_route.sum: $(RUN_DIR)/7_global_route.odb
 $(RUN_DIR)/eco.sum: $(RUN_DIR)/8_detail_route.odb
-$(RUN_DIR)/eco_route.sum: $(RUN_DIR)/9_eco_placed.odb
 $(RUN_DIR)/finish.sum: $(RUN_DIR)/9_eco.odb
 
 # Clock trees, then setup and hold repair
@@ -138,25 +136,19 @@ $(RUN_DIR)/7_global_route.odb: $(RUN_DIR)/global_route.sum
 	$(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl 2>&1 | tee $(LOG_DIR)/global_route.log
 	@test -s $@ -a $@ -nt $<
 
-# Antenna check and the router's first two passes
-# The router's passes over the whole block end after iteration 1; the ECO stage makes
-# its repairs on that route and lets the router finish.
+# Antenna check and detailed route
+# DETAIL_ROUTE_END_ITER stops the router after that iteration, so that the stage
+# ends in a known time with its violations counted.
 DETAIL_ROUTE_END_ITER ?= 1
 detail_route: $(RUN_DIR)/8_detail_route.odb
 $(RUN_DIR)/8_detail_route.odb: $(RUN_DIR)/detail_route.sum
 	DETAIL_ROUTE_END_ITER=$(DETAIL_ROUTE_END_ITER) $(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/detail_route.log
 	@test -s $@ -a $@ -nt $<
 
-# Tie cells, port buffers, slew, setup and hold repair on the extracted routed block
-eco: $(RUN_DIR)/9_eco_placed.odb
-$(RUN_DIR)/9_eco_placed.odb: $(RUN_DIR)/eco.sum
+# Slew, setup and hold repair on the extracted route, with the changed nets routed
+eco: $(RUN_DIR)/9_eco.odb
+$(RUN_DIR)/9_eco.odb: $(RUN_DIR)/eco.sum
 	$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
-	@test -s $@ -a $@ -nt $<
-
-# Detailed route of the repaired block, to the end
-eco_route: $(RUN_DIR)/9_eco.odb
-$(RUN_DIR)/9_eco.odb: $(RUN_DIR)/eco_route.sum
-	$(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl 2>&1 | tee $(LOG_DIR)/eco_route.log
 	@test -s $@ -a $@ -nt $<
 
 # Fill, final database, netlist and DEF

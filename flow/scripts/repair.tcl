@@ -2,11 +2,50 @@
 
 source [file join [file dirname [info script]] open.tcl]
 open_stage $run_dir/3_place.odb
-estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# Give every constant input its own tie cell
+# Synthesis leaves one tie cell a constant, and one of them drove 702 gate inputs
+# across the block with a 3 ns slew.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  set library [get_name [get_property $lib_cell library]]
+  repair_tie_fanout $library/$cell/$port
+}
+set tie_cells 0
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} { incr tie_cells }
+}
+
+# Buffer every input at its port
+# Each input other than a clock then drives one buffer alone. buffer_ports would
+# skip scan_en and test_mode, which stand under case analysis.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set name [$bterm getName]
+  if {$name in {clk axi_clk}} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set box [$bterm getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -net [get_nets $name] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name port_buffer_$port_buffers
+  incr port_buffers
+}
+puts "tpa: repair tie_cells $tie_cells port_buffers $port_buffers"
+set figures [open $run_dir/figures.txt a]
+puts $figures "repair tie_cells $tie_cells"
+puts $figures "repair port_buffers $port_buffers"
+close $figures
 
 # Repair slew, capacitance and fanout
 # The resizer leaves a net under case analysis alone, so scan_en is freed while the
 # design rules are repaired, to have its tree buffered like any other net.
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

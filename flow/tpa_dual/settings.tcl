@@ -60,7 +60,7 @@ set cluster_diameter 30
 set top_chains {clk 16 axi_clk 17}
 
 # Detailed route
-# The router's memory grows with its threads, so it runs on two unless ROUTE_THREADS
-# asks for more on an idle machine.
-set route_thread_count 2
+# The router's memory grows with its threads, about 2 GB a thread here. Its result
+# depends on the count, so a run on another count with ROUTE_THREADS is a trial.
+set route_thread_count 8
 if {[info exists ::env(ROUTE_THREADS)]} { set route_thread_count $::env(ROUTE_THREADS) }

@@ -119,14 +119,24 @@ proc buffer_delay {inst_name} {
 # port, and each register tree ahead of its own driver, so that no routed wire
 # changes but the short ones at the ports. The buffers are counted from the delay
 # of the last one in clk's register chain, which drives a driver of the same size.
-# The cells already placed are locked while the new ones are legalized.
+# Without a delay buffer in that chain, any other of the same master serves. The
+# cells already placed are locked while the new ones are legalized.
 proc balance_routed_clocks {} {
   global delay_buffer
   set block [ord::get_db_block]
   set chain_end [[lindex [register_roots clk] 0] getInst]
   set upstream [[[[$chain_end findITerm A] getNet] getFirstOutput] getInst]
   if {![string match clock_delay_* [$upstream getName]]} {
-    error "clk's register chain has no delay buffer ahead of [$chain_end getName]"
+    set upstream NULL
+    foreach inst [$block getInsts] {
+      if {[string match clock_delay_* [$inst getName]] && [[$inst getMaster] getName] eq $delay_buffer} {
+        set upstream $inst
+        break
+      }
+    }
+    if {$upstream eq "NULL"} {
+      error "the top has no $delay_buffer delay buffer to measure a step from"
+    }
   }
   set step [buffer_delay [$upstream getName]]
   puts [format "tpa_dual: a delay buffer adds %.1f ps" $step]
