@@ -1006,9 +1006,9 @@ own, because extraction drops the router's patches from the database in
 memory. With every placed cell locked, it repairs slew, setup with 5 ps of
 margin and hold with 12 ps, frees the resized cells and legalizes the new
 ones. The changed nets are routed globally and then in detail in the same
-session, where the router takes only the nets that the incremental global
-route marked. In a new session the router would pass over the whole block
-again, which takes about 50 minutes a pass.
+session. The detailed router does not keep to the changed nets. It passes
+over the whole block again, about 20 minutes a pass on twelve threads, and
+stops after two passes (``ECO_ROUTE_END_ITER``) as the first route does.
 
 Design for test
 ===============

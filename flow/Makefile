@@ -146,9 +146,11 @@ $(RUN_DIR)/8_detail_route.odb: $(RUN_DIR)/detail_route.sum
 	@test -s $@ -a $@ -nt $<
 
 # Slew, setup and hold repair on the extracted route, with the changed nets routed
+# The router stops after ECO_ROUTE_END_ITER as in the stage before.
+ECO_ROUTE_END_ITER ?= 1
 eco: $(RUN_DIR)/9_eco.odb
 $(RUN_DIR)/9_eco.odb: $(RUN_DIR)/eco.sum
-	$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
+	ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
 	@test -s $@ -a $@ -nt $<
 
 # Fill, final database, netlist and DEF

@@ -92,9 +92,9 @@ puts "tpa: eco changed $changed cells on [dict size $nets] nets"
 global_route -end_incremental -congestion_report_file $run_dir/reports/eco_congestion.rpt
 
 # Route the changed nets
-# The router runs in this session, where the incremental global route has marked
-# the changed nets, so it reroutes only those and their neighbours. A new session
-# would pass over the whole block again.
+# The router does not keep to the nets that the incremental global route marked.
+# It assigns tracks to every net and passes over the whole block, about 20 minutes
+# a pass, so it stops after ECO_ROUTE_END_ITER as the first route does.
 set drc_report $run_dir/reports/eco_drc.rpt
 set route_options {}
 if {[info exists ::env(ECO_ROUTE_END_ITER)]} {

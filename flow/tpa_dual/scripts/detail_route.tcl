@@ -56,7 +56,7 @@ if {$added > 0} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1 {*}$route_options
   set violations 0
   if {[file exists $drc_report]} {
     set report [open $drc_report]
