@@ -44,9 +44,8 @@ write_db $run_dir/6_routed.odb
 
 # Balance the clocks on the extracted route
 # The global route's estimate put the instance pins up to 60 ps from where the
-# extracted route does. The router in this session can add a few buffers without
-# routing the top again, which a new session would do, so the balance is made
-# here, on a SPEF extracted in a session of its own.
+# extracted route does, so the balance is made here, on a SPEF extracted in a
+# session of its own, and the router in this session connects the new buffers.
 set spef $run_dir/6_routed.spef
 exec env EXTRACT_ODB=$run_dir/6_routed.odb EXTRACT_SPEF=$spef \
   openroad -no_init -exit $flow_dir/scripts/extract.tcl > $run_dir/logs/detail_route_extract.log 2>@1
@@ -55,6 +54,18 @@ set added [balance_routed_clocks]
 if {$added > 0} {
   global_route -start_incremental
   detailed_placement
+
+  # Free the wires of the nets that the buffers cut
+  # Their old wires still end at the drivers' inputs, which then block the new
+  # nets there, and two of those stayed open in the first run of this stage.
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match clock_delay_route_* [$inst getName]]} continue
+    foreach pin {A Y} {
+      set wire [[[$inst findITerm $pin] getNet] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $drc_report -verbose 1 {*}$route_options
   set violations 0
