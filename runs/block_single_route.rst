@@ -139,3 +139,8 @@ What this run leaves open
   gained little in the earlier runs. The ECO's reroute made the count worse.
   A route to the end has not been tried on this grid.
 - The M4 pads of the power stacks stand off the M4 track grid.
+
+The routed block after the ECO, with the four bank SRAMs on the west edge,
+the two stores on the east edge and the units between them:
+
+.. image:: block_route.png

@@ -90,6 +90,33 @@ run is the file named in the first column.
      - 35 gcells at the sample ports (first route), 0 after repair
      - 17 after iteration 5
      - 4,583 (top's own)
+   * - `top_clock_rework`_ (``tpa_dual``, trial exp1)
+     - ab0a8da
+     - final database on the views of 2d52515, detailed route to iteration 3
+     - +25.5 (OpenRCX)
+     - in clk figures
+     - +21.1 SS, -0.2 FF (OpenRCX)
+     - 0 after repair
+     - 0 after iteration 3
+     - n/a
+   * - `block_single_route`_
+     - ab0a8da
+     - rebuilt from synthesis; two routing passes, ECO with two more, final database, GDS and views
+     - +9.7 / 0.0 (OpenRCX and signoff)
+     - +404.2 (OpenRCX)
+     - +15.6 SS, +9.6 FF (OpenRCX); +9.6 in signoff
+     - 0
+     - 4,000 after the ECO's route (2,933 in signoff's count)
+     - 107,369 / 12,847
+   * - `top_final`_ (``tpa_dual``)
+     - ab0a8da
+     - final database and GDS on the views of block_single_route, routed clean, balanced on the route
+     - +17.2 (OpenRCX); +30.4 in signoff
+     - in clk figures
+     - +20.8 SS, 0.0 FF (OpenRCX); -4.9 at FF in signoff
+     - 0 after repair
+     - 0
+     - 4,213 (top's own)
    * - `error_unit_loop`_ (unit trial)
      - ab0a8da
      - trial placement and repair
@@ -117,5 +144,8 @@ run is the file named in the first column.
 .. _block_route: block_route.rst
 .. _block_eco: block_eco.rst
 .. _top_layout: top_layout.rst
+.. _top_clock_rework: top_clock_rework.rst
+.. _block_single_route: block_single_route.rst
+.. _top_final: top_final.rst
 .. _error_unit_loop: error_unit_loop.rst
 .. _function_checks: function_checks.rst

@@ -22,89 +22,80 @@ plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 
 The RTL is frozen at ab0a8da. **Neither level is signed off.**
 
-The block's final database is still the one of commit 2d52515 (flow scripts
-of 0ae8c60), routed in detail for two iterations with 4,575 routing
-violations left, and its whole `signoff` run is SIGNOFF FAIL (routing, drc,
-lvs, slack and electrical fail, mutants open). Its slew and port-buffer misses
-are now diagnosed and repaired in the flow's ECO stage (a tie cell for each
-constant input, a buffer at each input port), but the repaired block has not
-been routed yet: its route restarts from the guides and takes hours
-([block_eco](runs/block_eco.rst)).
+Both levels were rebuilt from an empty build folder with the flow of fea8743
+(block) and 363b096 (top). The block is routed once, on a power grid whose
+via stacks are one cut wide on the M3 track grid, with tie cells and port
+buffers put in before routing. Its detailed route stops after two passes,
+and an ECO stage repairs hold on the extracted route and routes two more
+passes ([block_single_route](runs/block_single_route.rst)). Its `signoff`
+run meets setup and hold at every corner and mode, and fails on the
+unfinished route: 4,000 router violations (2,933 in signoff's count), 162
+DRC markers in the sampled windows and 184 LVS shorts. Two slew pins 2.7 ps
+over the limit and two scan outputs without a buffer stay open as well.
 
-The top `tpa_dual` has been taken on the views of that database through its clock trees,
-global and detailed route (17 router violations after iteration 5) to a final
-database and GDS, with the flow of commit febbeeb, and its whole `signoff`
-run has been made on it. It is SIGNOFF FAIL: slack, clocks, electrical,
-routing, drc and lvs stay open, and 17 checks failed only on pending rows
-written before the layout existed, which pass in a run of those checks alone
-once the rows are removed. Its clock tree was balanced on placement estimates
-that cross the instances, so on route parasitics its registers see `clk` up to
-150 ps late, and hold fails at both corners
-([top_layout](runs/top_layout.rst)). Flat timing across both levels fails,
-and the IR drop summed over both levels passes. Every miss of both levels is
-listed in signoff/pending.
+The top `tpa_dual` is routed clean on the block's views, and its clock pins
+are balanced on the extracted route to within 10 ps at each instance
+([top_final](runs/top_final.rst)). Its `signoff` run fails on two nets that
+the routed balance left open, on one hold path of 4.9 ps at FF from
+`scan_in[17]`, on slew at seven pins of the AXI bus over `u_channel1`, and
+on DRC at the M4 pads of the top's own power stacks (16,105 markers in the
+sampled windows). Its `parasitics` and `clocks` checks fail only for the two
+open nets and a pending row that its clocks no longer need. Flat timing across both levels meets setup and misses hold by up to
+38.6 ps. Every miss of both levels is listed in signoff/pending.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Coefficients bit-exact against the model | every word | 11 block runs and 2 dual runs pass | signoff bench, ab0a8da (RTL) |
+| Coefficients bit-exact against the model | every word | every bench run passes at both levels | signoff bench, ab0a8da (RTL) |
 | Adaptation cycles without stalls | at most 24,000 | 13,346 | signoff bench (workload), ab0a8da |
-| Setup at SS, 1.0 GHz, after routing | met | -2.1 ps, 2 endpoints (signoff slack and OpenRCX agree) | signoff slack, [block_route](runs/block_route.rst), 2d52515 |
-| Hold at SS and FF after routing | met | +6.3 ps (SS), -2.7 ps (FF, 9 endpoints) | signoff slack, [block_route](runs/block_route.rst), 2d52515 |
-| AXI clock at SS | met | +356.0 ps at global route | [block_route](runs/block_route.rst) |
-| Routing | no violation | 4,575 after detailed-route iteration 1 | [block_route](runs/block_route.rst) |
-| Global route | no overflow | 0 congested gcells | [block_route](runs/block_route.rst) |
-| Cells | planned about 50,000 | 98,244 at synthesis, TAPS 12 (planned size corrected); 106,534 after repair | [first_synthesis](runs/first_synthesis.rst), [block_route](runs/block_route.rst) |
-| Outline | aspect 1:1 to 1.5:1 at 53% | 196.992 x 145.530 um core, 1.354, 52.7% at the floorplan, 56.8% routed | scripts/outline_report.tcl on the final database, 2d52515 |
-| SLVT share | at most 28% | 1.51% (1,554 of 103,183 cells) | scripts/slvt_share.tcl on the final database, 2d52515 |
-| Clock skew at the registers | no limit set; signoff clocks passes | 105.0 ps at SS (288.0 to 393.0 ps), 57.0 ps at FF, signoff's parasitics | scripts/clock_report.tcl on the final database, 2d52515 |
-| Pin edges, reserved M7 tracks, chains | as specified | pass (194 ports, 1,044 tracks, 8 chains) | scripts/check_floorplan.tcl on the placed database |
-| Scan shift through every chain | every chain flushes | pass on the final netlist (7 x 1,046 and 1 x 79 flops) | [scan_and_flat_timing](runs/scan_and_flat_timing.rst), 2d52515 |
+| Setup at SS, 1.0 GHz, after routing | met | +9.7 ps | signoff slack, [block_single_route](runs/block_single_route.rst), fea8743 |
+| Hold at SS and FF after routing | met | +9.6 ps | signoff slack, [block_single_route](runs/block_single_route.rst), fea8743 |
+| AXI clock at SS | met | +404.2 ps (OpenRCX) | [block_single_route](runs/block_single_route.rst), fea8743 |
+| Routing | no violation | 4,000 router violations after the ECO's route, 2,933 in signoff's count (300 shorts) | signoff routing, [block_single_route](runs/block_single_route.rst), fea8743 |
+| Global route | no overflow | 0 congested gcells | [block_single_route](runs/block_single_route.rst), fea8743 |
+| Cells | planned about 50,000 | 98,244 at synthesis, TAPS 12 (planned size corrected); 107,369 routed | [first_synthesis](runs/first_synthesis.rst), [block_single_route](runs/block_single_route.rst) |
+| Outline | aspect 1:1 to 1.5:1 at 53% | 196.992 x 145.530 um core, 1.354, 52.7% at the floorplan, 56.7% routed | scripts/outline_report.tcl on the final database, fea8743 |
+| SLVT share | at most 28% | 1.37% (1,426 of 104,018 cells) | scripts/slvt_share.tcl on the final database, fea8743 |
+| Clock skew at the registers | no limit set; signoff clocks passes | 103.4 ps at SS (290.9 to 394.3 ps), 55.6 ps at FF, signoff's parasitics | scripts/clock_report.tcl on the final database, fea8743 |
+| Pin edges, reserved M7 tracks, chains | as specified | pass | scripts/check_floorplan.tcl in CI on a clean checkout of a42ffa5 |
+| Scan shift through every chain | every chain flushes | pass on the final netlist (7 x 1,046 and 1 x 79 flops) | scripts/scan_flush.sh, fea8743 |
 | Coverage | 90% lines and branches | 98.5% and 97.5% | signoff coverage, ab0a8da |
 | Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | [function_checks](runs/function_checks.rst) |
-| Static IR drop | 1.0% per rail in the block, 3% summed | block 0.77% (VDD) and 0.66% (VSS); top 0.25% and 1.92%; summed 1.01% and 2.58% | signoff ir at both levels, scripts/ir_drop_sum.py |
-| Routing, DRC, LVS | clean | fail: 329 shorts, 21,252 M2 minimum-area misses and 22,147 V1 enclosures from the unfinished route | signoff routing, drc, lvs, 2d52515 |
+| Static IR drop | 1.0% per rail in the block, 2.0% in the top, 3% summed | block 0.77% (VDD) and 0.66% (VSS); top 0.25% and 1.92%; summed 1.02% and 2.58% | signoff ir at both levels, scripts/ir_drop_sum.py, fea8743 and 363b096 |
+| DRC, LVS | clean | fail: 162 DRC markers on M4 to V5 in 63 sampled windows, 184 LVS shorts, from the unfinished route | signoff drc and lvs, fea8743 |
 | Antennas | clean | not applicable: the kit has no antenna rules | signoff antenna |
-| Top `tpa_dual`: setup and hold after routing | met | setup -260 ps at SS (scan inputs of `u_channel1`), hold -22.9 ps at SS and -80.3 ps at FF | signoff slack on the top, [top_layout](runs/top_layout.rst), flow of febbeeb |
-| Top routing | no violation | 17 after iteration 5 (3 M3 spacings in signoff's check), one VDD-to-VSS short in LVS | signoff routing and lvs on the top, [top_layout](runs/top_layout.rst) |
-| Top clock pins, skew between an instance's `clk` and `axi_clk` | at most 25 ps | -42.1 ps at SS (`u_channel1`), 25.1 ps at FF (`u_channel0`) | scripts/clock_report.tcl with `DESIGN=tpa_dual` on the top's final database and SPEF |
-| Flat timing across both levels | met | fail: setup -2.1 ps (func, SS), hold -113.1 ps (SS) and -129.7 ps (FF), and drivers without parasitics in each level | scripts/flat_timing.sh, [top_layout](runs/top_layout.rst) |
+| Top `tpa_dual`: setup and hold after routing | met | setup +30.4 ps; hold -4.9 ps at FF, `scan_in[17]` into the top's chain 17 | signoff slack on the top, [top_final](runs/top_final.rst), 363b096 |
+| Top routing | no violation | 0 router violations; 2 nets of the routed balance open | signoff routing on the top, [top_final](runs/top_final.rst), 363b096 |
+| Top clock pins, skew between an instance's `clk` and `axi_clk` | at most 25 ps | 9.4 and -7.7 ps at SS, 6.9 and -2.1 ps at FF | scripts/clock_report.tcl with `DESIGN=tpa_dual` and signoff's parasitics, 363b096 |
+| Flat timing across both levels | met | setup met (+9.7 ps at SS); hold -22.4 ps (func, SS), -29.7 ps (func, FF), -38.6 ps (shift, SS), -28.2 ps (shift, FF) | scripts/flat_timing.sh on signoff's netlists and parasitics, [top_final](runs/top_final.rst) |
 
 ## Open items
 
-- The repaired block (tie cells, port buffers, timing repair) must be routed
-  in detail to the end by `make -C flow eco_route`, in a session of its own
-  because the router starts again from the guides. Then the final database,
-  the views and a new sign-off run follow, and the top is rebuilt on the new
-  views. Its first pass left 5,857 violations in 49 minutes on twelve
-  threads, against 28,358 in the first route, and the router's M2
-  end-of-line violations and its 35 GB of memory are not yet understood.
-- The block's global-route and detailed-placement stages now count overflow
-  from the report's entries. Their inputs changed, so the next `make` reruns
-  the block from detailed placement.
-- The top's `clk` tree: its port stands on the south edge, its trunk crosses
-  `u_channel0` and its leaves reach the registers east of `u_channel1`. The
-  tree builder sized it on estimates that cross the instances, so the top's
-  registers see `clk` up to 744 ps at SS against the 594 ps it was balanced
-  for. The clock ports, the register placement and the tree on route
-  parasitics must be reworked.
-- The top's scan inputs of `u_channel1` miss setup by up to 260 ps on about
-  150 um of wire in half a clock period.
-- The top's router keeps 14 M7 spacing violations between wires on reserved
-  tracks over `u_channel0` and the floorplan's 80 nm M7 blockages, which want
-  72 nm of space. The final database drops the blockages, and signoff's
-  routing check does not see them.
-- One VDD-to-VSS short in the top's LVS, not yet located.
-- Flat timing reads the block's SPEF from its views and the top's from its
-  finish stage, because signoff keeps no SPEF, and 361 top drivers and 833 of
-  each instance have no full parasitics there.
-- The clock gates' branches are balanced only where they arrive early. The
-  late multiplier of lag cell 6 arrives 60 ps after the ungated registers,
-  which sets a register skew of 104 ps.
-- Nine M2 shapes of the block's database are missing from the GDS streamed
-  from the DEF.
+- The block's route is not clean. Two passes leave about 3,400 violations,
+  most of them M2 end-of-line keep-outs, and the ECO's reroute adds some
+  back. A route run to the end on the single-cut grid has not been tried.
+  The stacks' M4 pads still stand 6 nm off the M4 track grid.
+- The block's router and the ECO's router pass over the whole block however
+  few nets changed, about 20 minutes a pass on twelve threads.
+- The top's routed balance puts its delay buffers in before the incremental
+  global route starts, so two new nets got no guide and stayed open. The flow
+  now starts the incremental route first, which has not yet been through a
+  full run and sign-off.
+- The top's own power stacks are as wide as the strap, and their M4 pads
+  break M4.W.3 by the thousand in the top's DRC. The top's grid now uses the
+  block's single-cut stacks, also not yet through a full run.
+- Flat timing misses hold by 22 to 39 ps where the top's sign-off on the
+  block's views passes: between the block's `s_axi_rdata` registers and the
+  top's AXI slices, and on the clk-to-axi_clk paths inside an instance. Its
+  counts of drivers without parasitics are mostly the tree builder's dummy
+  loads, whose outputs drive no net, and nets that cross an instance's edge,
+  where each level's SPEF covers its own side.
+- The block buffers its inputs at the ports but not its outputs, and the
+  last flops of chains 5 and 7 drive their scan outputs and logic together.
+- The clock gates' branches are balanced only where they arrive early, which
+  sets a register skew of about 103 ps at SS.
 - One mutant short of the 85% bar over all modules: the five survivors cannot
   be reached by any legal input (signoff/pending gives each reason).
-- CI takes about 45 minutes against the aim of 20 minutes, mostly in
+- CI takes about 40 minutes against the aim of 20 minutes, mostly in
   synthesis and timing-driven global placement of 100,000 cells.
 
 ## Building and testing
@@ -123,7 +114,7 @@ Other targets:
 | `make units` | the unit benches of the solver, datapath, control and AXI |
 | `make cases` | regenerates the test sectors in tests/cases from the model |
 | `make synth`, `floorplan`, `place`, `repair`, `detail` | the block's flow stages, each rerun when its inputs' content changes |
-| `make -C flow cts global_route detail_route eco eco_route finish` | the block's stages after placement, to the final database and GDS |
+| `make -C flow cts global_route detail_route eco finish` | the block's stages after placement, to the final database and GDS |
 | `make -C flow views` | the hand-off views: LEF with the reserved M7 tracks open, Liberty at SS, TT and FF, SPEF, netlist, GDS and constraints |
 | `make -C flow/tpa_dual layout` | the top's layout on the block's views |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` at both levels and the own checks (hours) |
