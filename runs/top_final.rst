@@ -82,8 +82,7 @@ The stage put the buffers in before it started the incremental global route.
 The global router reroutes only the nets that change after it starts, so the
 new nets got no guide, and the detailed router left them out. Freeing the old
 wires in the second run changed nothing there. The flow now starts the
-incremental route before the buffers go in. That fix has not yet been through
-a full run and sign-off.
+incremental route before the buffers go in (trial below).
 
 Flat timing
 -----------
@@ -131,6 +130,29 @@ signoff/pending.
 .. _block_single_route: block_single_route.rst
 .. _top_clock_rework: top_clock_rework.rst
 .. _runs.rst: runs.rst
+
+Trial with the fix and the block's power stacks
+-----------------------------------------------
+
+A trial (``VARIANT=grid``, router on four threads, so not the committed
+result) took the top from its floorplan with two changes: the incremental
+global route started before the balance's buffers, and the top's own rails
+joined to M5 by the block's single-cut stacks on the M3 track grid. A run of
+``signoff`` on it (``--only parasitics,routing,lvs,drc,slack,clocks``) found
+every net with parasitics and no routing violation or open, so the first
+change mends the two open nets::
+
+   FAIL  parasitics   3 of 4 items passed, 52 s
+           fail pending/*: nothing fails under the pending row tpa_dual:parasitics: remove the row
+   FAIL  routing      6 of 7 items passed, 537 s
+           fail pending/*: nothing fails under the pending row tpa_dual:routing: remove the row
+
+The second change altered the global route. ``u_channel1``'s ``clk`` pin then
+arrived at 321.0 ps at SS against 107.7 ps on the committed grid, and the
+balance on the route added eight delay buffers. Hold at FF ended at -33.3 ps
+(OpenRCX) and signoff's hold at SS at -32.5 ps, 22 endpoints. The cause of the
+late pin has not been traced, so the top keeps its strap-wide stacks and the
+DRC markers at their M4 pads (tpa_dual:drc).
 
 The routed top, both instances in the same orientation, with the AXI bus of
 ``u_channel0`` running north over ``u_channel1`` on the reserved M7 tracks:

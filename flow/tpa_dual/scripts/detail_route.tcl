@@ -50,14 +50,17 @@ set spef $run_dir/6_routed.spef
 exec env EXTRACT_ODB=$run_dir/6_routed.odb EXTRACT_SPEF=$spef \
   openroad -no_init -exit $flow_dir/scripts/extract.tcl > $run_dir/logs/detail_route_extract.log 2>@1
 read_spef $spef
+
+# Start the incremental route before the buffers go in
+# The global router reroutes only the nets changed after it starts. With the
+# buffers put in first, two of their new nets got no guide and stayed open.
+global_route -start_incremental
 set added [balance_routed_clocks]
 if {$added > 0} {
-  global_route -start_incremental
   detailed_placement
 
   # Free the wires of the nets that the buffers cut
-  # Their old wires still end at the drivers' inputs, which then block the new
-  # nets there, and two of those stayed open in the first run of this stage.
+  # Their old wires still end at the drivers' inputs.
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {![string match clock_delay_route_* [$inst getName]]} continue
@@ -75,6 +78,8 @@ if {$added > 0} {
     close $report
   }
   puts "tpa_dual: detail_route violations after the balance $violations"
+} else {
+  global_route -end_incremental -allow_congestion
 }
 set figures [open $run_dir/figures.txt a]
 puts $figures "detail_route balance_buffers $added"

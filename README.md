@@ -76,13 +76,15 @@ open nets and a pending row that its clocks no longer need. Flat timing across b
   The stacks' M4 pads still stand 6 nm off the M4 track grid.
 - The block's router and the ECO's router pass over the whole block however
   few nets changed, about 20 minutes a pass on twelve threads.
-- The top's routed balance puts its delay buffers in before the incremental
-  global route starts, so two new nets got no guide and stayed open. The flow
-  now starts the incremental route first, which has not yet been through a
-  full run and sign-off.
+- The top's routed balance put its delay buffers in before the incremental
+  global route started, so two new nets got no guide and stayed open. The
+  flow now starts the incremental route first. A four-thread trial with that
+  fix routed every net, but the top's final database has not been rebuilt
+  with it.
 - The top's own power stacks are as wide as the strap, and their M4 pads
-  break M4.W.3 by the thousand in the top's DRC. The top's grid now uses the
-  block's single-cut stacks, also not yet through a full run.
+  break M4.W.3 by the thousand in the top's DRC. The block's single-cut stacks
+  in the top made `u_channel1`'s `clk` pin 213 ps later in a trial, for a
+  cause not yet traced ([top_final](runs/top_final.rst)).
 - Flat timing misses hold by 22 to 39 ps where the top's sign-off on the
   block's views passes: between the block's `s_axi_rdata` registers and the
   top's AXI slices, and on the clk-to-axi_clk paths inside an instance. Its
