@@ -139,15 +139,24 @@ result) took the top from its floorplan with two changes: the incremental
 global route started before the balance's buffers, and the top's own rails
 joined to M5 by the block's single-cut stacks on the M3 track grid. A run of
 ``signoff`` on it (``--only parasitics,routing,lvs,drc,slack,clocks``) found
-every net with parasitics and no routing violation or open, so the first
-change mends the two open nets::
+every net with parasitics, no routing violation or open, and a clean LVS
+trace, the short beside the clk port gone too, so the first change mends the
+two open nets::
 
    FAIL  parasitics   3 of 4 items passed, 52 s
            fail pending/*: nothing fails under the pending row tpa_dual:parasitics: remove the row
    FAIL  routing      6 of 7 items passed, 537 s
            fail pending/*: nothing fails under the pending row tpa_dual:routing: remove the row
+   FAIL  lvs          7 of 8 items passed, 735 s
+           fail pending/*: nothing fails under the pending row tpa_dual:lvs: remove the row
 
-The second change altered the global route. ``u_channel1``'s ``clk`` pin then
+The second change took the DRC markers in the sampled windows from 16,105 to
+2,444, and M4.W.3 from 14,973 to 2,261. Those left lie inside ``u_channel0``
+near its east edge, round (208.8, 94) um, where the block's SRAM grid joins
+the stores' M4 pins to M5 through vias two cuts wide. The block's own run
+sampled none of them.
+
+The second change also altered the global route. ``u_channel1``'s ``clk`` pin then
 arrived at 321.0 ps at SS against 107.7 ps on the committed grid, and the
 balance on the route added eight delay buffers. Hold at FF ended at -33.3 ps
 (OpenRCX) and signoff's hold at SS at -32.5 ps, 22 endpoints. The cause of the
