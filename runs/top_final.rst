@@ -152,9 +152,9 @@ two open nets::
 
 The second change took the DRC markers in the sampled windows from 16,105 to
 2,444, and M4.W.3 from 14,973 to 2,261. Those left lie inside ``u_channel0``
-near its east edge, round (208.8, 94) um, where the block's SRAM grid joins
-the stores' M4 pins to M5 through vias two cuts wide. The block's own run
-sampled none of them.
+near its east edge, round (208.8, 94) um, beside the stores' M4 supply pins
+where the block's SRAM grid lands on them. Their cause there has not been
+traced, and the block's own run sampled none of them.
 
 The second change also altered the global route. ``u_channel1``'s ``clk`` pin then
 arrived at 321.0 ps at SS against 107.7 ps on the committed grid, and the

@@ -85,8 +85,9 @@ open nets and a pending row that its clocks no longer need. Flat timing across b
   break M4.W.3 by the thousand in the top's DRC. The block's single-cut stacks
   in the top cut those markers by 85% in a trial, but made `u_channel1`'s
   `clk` pin 213 ps later, for a cause not yet traced
-  ([top_final](runs/top_final.rst)). The markers left lie inside the block,
-  at its SRAM grid's two-cut vias, which the block's own sampled DRC missed.
+  ([top_final](runs/top_final.rst)). The markers left lie inside the block
+  beside the stores' M4 supply pins, where the block's own sampled DRC did
+  not look.
 - Flat timing misses hold by 22 to 39 ps where the top's sign-off on the
   block's views passes: between the block's `s_axi_rdata` registers and the
   top's AXI slices, and on the clk-to-axi_clk paths inside an instance. Its
