@@ -40,8 +40,9 @@ the routed balance left open, on one hold path of 4.9 ps at FF from
 `scan_in[17]`, on slew at seven pins of the AXI bus over `u_channel1`, and
 on DRC at the M4 pads of the top's own power stacks (16,105 markers in the
 sampled windows). Its `parasitics` and `clocks` checks fail only for the two
-open nets and a pending row that its clocks no longer need. Flat timing across both levels meets setup and misses hold by up to
-38.6 ps. Every miss of both levels is listed in signoff/pending.
+open nets and a pending row that its clocks no longer need. Flat timing
+across both levels meets setup and misses hold by up to 38.6 ps. Every miss
+of both levels is listed in signoff/pending.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
