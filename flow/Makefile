@@ -17,16 +17,13 @@ export TMPDIR := /tmp
 export RUN_DIR NETLIST
 OPENROAD := openroad -no_init -exit
 
-# The platform's dont-use list plus DFFHQx4, which has no scan twin, and SLVT, which
-# is kept for repair. The platform sets this list itself, so only make's command
-# line can replace it.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_SL
+include $(FLOW_DIR)/dont_use.mk
 
 # Inputs of each stage, by content
 RTL_FILES := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 SDC_FILES := $(FLOW_DIR)/constraints/tpa_func.sdc /opt/signoff/sdc.tcl
 COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scripts/open.tcl $(FLOW_DIR)/scripts/util.tcl $(SDC_FILES)
-SYNTH_INPUTS := $(RTL_FILES) $(FLOW_DIR)/config.mk
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/dont_use.mk
 FLOORPLAN_INPUTS := $(NETLIST) $(COMMON) $(addprefix $(FLOW_DIR)/scripts/,floorplan.tcl scan_swap.tcl pdn.tcl pins.tcl)
 PLACE_INPUTS := $(RUN_DIR)/2_floorplan.odb $(COMMON) $(addprefix $(FLOW_DIR)/scripts/,place.tcl scan_stitch.tcl)
 REPAIR_INPUTS := $(RUN_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/scripts/repair.tcl
@@ -137,17 +134,17 @@ $(RUN_DIR)/7_global_route.odb: $(RUN_DIR)/global_route.sum
 	@test -s $@ -a $@ -nt $<
 
 # Antenna check and detailed route
-# DETAIL_ROUTE_END_ITER stops the router after that iteration, so that the stage
-# ends in a known time with its violations counted.
-DETAIL_ROUTE_END_ITER ?= 1
+# The router runs to the end: to zero violations or its last iteration. A trial can
+# stop it after a given iteration with DETAIL_ROUTE_END_ITER.
+DETAIL_ROUTE_END_ITER ?=
 detail_route: $(RUN_DIR)/8_detail_route.odb
 $(RUN_DIR)/8_detail_route.odb: $(RUN_DIR)/detail_route.sum
 	DETAIL_ROUTE_END_ITER=$(DETAIL_ROUTE_END_ITER) $(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/detail_route.log
 	@test -s $@ -a $@ -nt $<
 
 # Slew, setup and hold repair on the extracted route, with the changed nets routed
-# The router stops after ECO_ROUTE_END_ITER as in the stage before.
-ECO_ROUTE_END_ITER ?= 1
+# The router runs to the end, as in the stage before, unless ECO_ROUTE_END_ITER stops it.
+ECO_ROUTE_END_ITER ?=
 eco: $(RUN_DIR)/9_eco.odb
 $(RUN_DIR)/9_eco.odb: $(RUN_DIR)/eco.sum
 	ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log

@@ -7,8 +7,14 @@ set clock_layers M4-M7
 set corner_vts {LVT SLVT}
 
 # Floorplan
+# The outline was frozen with the RTL at a die of 200.448 x 148.770 um, the size
+# that a starting utilization of 53% and an aspect of 1.35 gave the frozen netlist.
+# The core is a fixed figure from here on, so that no later change moves the
+# outline; the floorplan only checks the netlist's area against it.
+set core_width 196.992
+set core_height 145.530
 set core_utilization 0.53
-set core_aspect 1.35
+set core_utilization_max 0.56
 set core_margin_x 1.728
 set core_margin_y 1.620
 set bank_channel 14.0

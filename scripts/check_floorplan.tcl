@@ -31,7 +31,9 @@ if {[info exists ::env(FAULT)] && $::env(FAULT) eq "pin"} {
 
 # Flow settings
 if {$core_utilization != 0.53} { fail "core utilization is set to $core_utilization, not 0.53" }
-if {$core_aspect < 1.0 || $core_aspect > 1.5} { fail "aspect ratio is set to $core_aspect" }
+if {abs($core_width - 196.992) > 1e-6 || abs($core_height - 145.530) > 1e-6} {
+  fail "frozen core is set to $core_width x $core_height um, not 196.992 x 145.530 um"
+}
 foreach layers [list $signal_layers $clock_layers] {
   if {![regexp {^M([1-7])-M([1-7])$} $layers]} { fail "routing layers $layers leave M1 to M7" }
 }
@@ -47,7 +49,14 @@ if {$aspect < 1.0 || $aspect > 1.5} { fail [format "core aspect ratio %.2f" $asp
 if {abs(fmod([um [$die dx]] / 0.192 + 0.5, 1.0) - 0.5) > 1e-6} {
   fail "die width [um [$die dx]] um is not a multiple of three M7 tracks"
 }
-puts [format "check_floorplan: core %.3f x %.3f um, aspect %.2f" $core_width $core_height $aspect]
+# The outline was frozen with the RTL: die 200.448 x 148.770 um
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {abs($die_width - 200.448) > 1e-6 || abs($die_height - 148.770) > 1e-6} {
+  fail [format "die %.3f x %.3f um is not the frozen 200.448 x 148.770 um" $die_width $die_height]
+}
+puts [format "check_floorplan: die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um, aspect %.2f" \
+  $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height $aspect]
 
 # Utilization of the synthesized netlist at floorplan
 # Scan flops count at the area of the plain flops that they replaced, and taps not at all.

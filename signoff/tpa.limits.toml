@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000
+cells = 100000                 # size ceiling from the planned 50,000; synthesis may reach 1.5 times it
 
 [limits]
 ir_drop_pct = 1.0              # block share of the 3% per rail; the top keeps 2.0%
@@ -69,3 +69,8 @@ output_ns = [0.0, 0.9]
 [[goal]]
 figure = "bench_adapt_cycles"
 max = 24000
+
+# Outline frozen with the RTL: die 200.448 x 148.770 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29821

@@ -25,11 +25,11 @@ set drc_report $run_dir/reports/detail_route_drc.rpt
 # A trial can stop the router after a given iteration with DETAIL_ROUTE_END_ITER, to
 # reach an extracted, checkable layout with its violations counted.
 set route_options {}
-if {[info exists ::env(DETAIL_ROUTE_END_ITER)]} {
+if {[info exists ::env(DETAIL_ROUTE_END_ITER)] && $::env(DETAIL_ROUTE_END_ITER) ne ""} {
   lappend route_options -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)
   puts "tpa: detailed route stops after iteration $::env(DETAIL_ROUTE_END_ITER)"
 }
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$route_options
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$route_options
 
 # Count violations
 set violations 0

@@ -41,7 +41,9 @@ foreach {layer adjustment} {M2 0.55 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
 global_route -start_incremental
 
 # Repair slew, setup and hold on the extracted wires
-repair_design
+# A slew margin of 5% covers the difference between this extraction and
+# sign-off's.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 12
@@ -94,10 +96,10 @@ global_route -end_incremental -congestion_report_file $run_dir/reports/eco_conge
 # Route the changed nets
 # The router does not keep to the nets that the incremental global route marked.
 # It assigns tracks to every net and passes over the whole block, about 20 minutes
-# a pass, so it stops after ECO_ROUTE_END_ITER as the first route does.
+# a pass. It runs to the end unless ECO_ROUTE_END_ITER stops it.
 set drc_report $run_dir/reports/eco_drc.rpt
 set route_options {}
-if {[info exists ::env(ECO_ROUTE_END_ITER)]} {
+if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
   lappend route_options -droute_end_iter $::env(ECO_ROUTE_END_ITER)
 }
 set_thread_count 12

@@ -34,9 +34,21 @@ puts [format "tpa: synthesized cells %.1f um2, macros %.1f um2" $cell_area $macr
 # Size the core
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap_up [expr {sqrt($core_area / $core_aspect)}] $row_height]
-set core_width [snap_up [expr {$core_area / $core_height}] $width_grid]
+# The core is fixed in the settings. The netlist must fit it at about the
+# starting utilization: a netlist that needs more than core_utilization_max
+# stops the floorplan instead of moving the outline.
+foreach {figure grid} [list $core_width $width_grid $core_height $row_height] {
+  if {abs($figure / $grid - round($figure / $grid)) > 1e-6} {
+    error "core figure $figure um is not a multiple of $grid um"
+  }
+}
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "tpa: netlist fills %.1f%% of the frozen core, planned %.1f%%, at most %.1f%%" \
+  [expr {100 * $start_utilization}] [expr {100 * $core_utilization}] [expr {100 * $core_utilization_max}]]
+if {$start_utilization > $core_utilization_max} {
+  error [format "the netlist fills %.1f%% of the frozen core, above %.1f%%" \
+    [expr {100 * $start_utilization}] [expr {100 * $core_utilization_max}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_x0 $core_margin_x

@@ -88,7 +88,7 @@ close $figures
 # Route parasitics read about 40 ps worse than the placement estimate, so setup and
 # hold are repaired again and the changed nets rerouted.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 12

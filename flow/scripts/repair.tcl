@@ -36,18 +36,40 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer_$port_buffers
   incr port_buffers
 }
-puts "tpa: repair tie_cells $tie_cells port_buffers $port_buffers"
+# Buffer every output at its port
+# The port then has one known driver alone, also where the net's driver feeds logic
+# inside the block, such as the last flop of a scan chain. The top's host-interface
+# buses run about 165 um of M7 from these ports, so the buffer is sized for that.
+set output_buffer BUFx8_ASAP7_75t_L
+set before [llength [$block getInsts]]
+buffer_ports -outputs -buffer_cell $output_buffer
+set output_buffers [expr {[llength [$block getInsts]] - $before}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $drivers] != 1 || [[[lindex $drivers 0] getMaster] getName] ne $output_buffer
+      || [llength [$net getITerms]] != 1} {
+    error "output [$bterm getName] is not driven by one port buffer alone"
+  }
+}
+
+puts "tpa: repair tie_cells $tie_cells port_buffers $port_buffers output_buffers $output_buffers"
 set figures [open $run_dir/figures.txt a]
 puts $figures "repair tie_cells $tie_cells"
 puts $figures "repair port_buffers $port_buffers"
+puts $figures "repair output_buffers $output_buffers"
 close $figures
 
 # Repair slew, capacitance and fanout
 # The resizer leaves a net under case analysis alone, so scan_en is freed while the
 # design rules are repaired, to have its tree buffered like any other net.
+# Slew and capacitance are repaired with a margin of 10%, since the placement's
+# wire estimate reads below the extracted route: one 215 um test_mode net missed
+# the 320 ps limit by 2.7 ps at sign-off after a repair without margin.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup

@@ -19,9 +19,12 @@ proc dbu {um} {
 
 # Restrict the cell choice
 # The kit's small and fractional drives crowd the pins, DFFHQx4 has no scan twin,
-# and every register, clock gate and latch stays LVT.
+# and every register, clock gate and latch stays LVT. The AO221, AO222, OA222, OA33
+# and AO32 gates hold four to six input pins within three M2 tracks, and the router
+# left 16 to 60 violations per 100 of them after two passes.
 proc restrict_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*}
+  set_dont_use {AO221x* AO222x* OA222x* OA33x* AO32x*}
   set_dont_use {*DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
 }
 
