@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 
 PLACED := build/flow/base/3_place.odb
 
-.PHONY: ci size cases model-test map-size units bench xcheck function function-dual flow-ci early early-dual synth floorplan place repair detail
+.PHONY: ci size cases model-test map-size throughput units bench xcheck function function-dual flow-ci early early-dual synth floorplan place repair detail
 
 # Run everything that continuous integration runs
 ci: model-test map-size function function-dual xcheck flow-ci size early early-dual
@@ -22,6 +22,10 @@ model-test:
 # Elaborate at TAPS 12 and 18, and see the store map check stop TAPS 20
 map-size:
 	scripts/check_map_size.sh
+
+# Measure the unstalled adaptation at TAPS 12, 16 and 18 against its bound
+throughput:
+	scripts/throughput.sh
 
 # Run the unit benches
 units:
@@ -147,3 +151,6 @@ clock-top-slow clock-top-fast: clock-top-%:
 ir-drop-sum:
 	python3 scripts/ir_drop_sum.py build/signoff/tpa/report.json build/signoff/tpa_dual/report.json \
 	  2>&1 | tee $(OWN_LOG)/ir_drop_sum.log
+
+# Hand-off views of both levels
+include flow/handoff.mk
