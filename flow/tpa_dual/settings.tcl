@@ -3,7 +3,10 @@
 # Every stage
 set thread_count 2
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The top's clock wires run up to 160 um, across an instance on its reserved M7
+# tracks, so they are kept on M6 and M7. On M4 and M5 the global router sent clk's
+# two crossing wires 250 um round u_channel0 through the west margin, 210 ps late.
+set clock_layers M6-M7
 set corner_vts {LVT SLVT}
 
 # Floorplan
@@ -48,7 +51,9 @@ set group_reach 10.0
 set clock_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set fine_delay_buffer BUFx2_ASAP7_75t_L
-set hold_margin 12
+# Hold is repaired with 20 ps of margin, since 12 ps left one scan input 4.9 ps short
+# on sign-off's parasitics at FF.
+set hold_margin 20
 # The port registers stand in rows along the edges, up to 90 um from the channel.
 # Left to itself the tree builder clustered only axi_clk, and clk's leaves drove up
 # to 13 registers over 65 x 81 um, whose routed wires gave 277 ps of slew at TT.

@@ -61,8 +61,10 @@ if {$overflow > $pin_gcells} {
 # parasitics and the changed nets rerouted.
 estimate_parasitics -global_routing
 report_stage global_route_first
+# Slew is repaired with a margin of 20%, since the routes across an instance run
+# up to 165 um of M7, where the extracted load came out above this estimate.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
 detailed_placement
