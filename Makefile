@@ -4,12 +4,16 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 export TMPDIR := /tmp
 
-PLACED := build/flow/base/3_place.odb
+PLACED := build/flow/ci/3_place.odb
 
-.PHONY: ci size cases model-test map-size throughput units bench xcheck function function-dual flow-ci early early-dual synth floorplan place repair detail
+.PHONY: ci size cases model-test map-size throughput units bench xcheck function function-dual flow-ci flow-ci-place early early-dual synth floorplan place repair detail
 
 # Run everything that continuous integration runs
-ci: model-test map-size function function-dual xcheck flow-ci size early early-dual
+# The steps can run side by side (make -j). The block's synthesis and placement are the
+# longest chain, so they come first, and the signoff runs beside them take a lower
+# priority, so that the chain keeps its cores.
+ci: flow-ci early size function function-dual model-test map-size xcheck early-dual
+LOW_PRIORITY := nice -n 10
 
 # Regenerate the test sectors from the model
 cases:
@@ -43,26 +47,32 @@ xcheck:
 	scripts/xcheck_reset.sh
 
 # Judge the benches, mutants and coverage with signoff
+# Each signoff run in CI writes a folder of its own, since runs side by side in one
+# folder would empty each other's.
 function:
-	signoff run signoff/tpa.toml --only lock,design,bench,mutants,coverage
+	$(LOW_PRIORITY) signoff run signoff/tpa.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 function-dual:
-	$(MAKE) -C flow/tpa_dual function
+	$(LOW_PRIORITY) $(MAKE) -C flow/tpa_dual function
 
 # Run the block's flow through global placement with its checks
-flow-ci:
+# CI places in build/flow/ci, without the timing-driven passes of the placement.
+flow-ci-place: synth
+	$(MAKE) -C flow ci_place
+
+flow-ci: flow-ci-place
 	$(MAKE) -C flow ci
 
 # Hold the synthesized netlist to the planned size
-size: flow-ci
-	signoff run signoff/tpa.toml --only size --out build/signoff/tpa.size
+size: synth
+	$(LOW_PRIORITY) signoff run signoff/tpa.toml --only size --out build/signoff/tpa.size
 
 # Hold the constraints and taps to the limits before routing
-early: flow-ci
-	signoff run signoff/tpa.toml --early $(PLACED)
+early: flow-ci-place
+	signoff run signoff/tpa.toml --early $(PLACED) --out build/signoff/ci_early
 
 early-dual:
-	$(MAKE) -C flow/tpa_dual synth early
+	$(LOW_PRIORITY) $(MAKE) -C flow/tpa_dual synth early
 
 # Flow stages of the block
 synth floorplan place repair detail:

@@ -82,13 +82,33 @@ $(RUN_DIR)/5_detail.odb: $(RUN_DIR)/detail.sum
 	@test -s $@ -a $@ -nt $<
 
 # Continuous integration through global placement
+# CI floorplans and places the synthesized netlist in a folder of its own, so that it
+# never touches the stages of a sign-off run. It places with the flow's script but
+# without the timing-driven passes (place_ci.tcl), which none of its checks needs.
+CI_RUN_DIR := $(BUILD_DIR)/ci
+CI_LOG_DIR := $(CI_RUN_DIR)/logs
+CI_ODB := $(CI_RUN_DIR)/3_place.odb
+CI_INPUTS := $(NETLIST) $(COMMON) $(addprefix $(FLOW_DIR)/scripts/,floorplan.tcl scan_swap.tcl pdn.tcl pins.tcl \
+  place.tcl place_ci.tcl scan_stitch.tcl)
+.PHONY: ci_place ci_func ci_scan_shift ci_floorplan
+
+ci_place: $(CI_ODB)
+$(CI_ODB): $(CI_INPUTS)
+	@mkdir -p $(CI_LOG_DIR)
+	@rm -f $(CI_RUN_DIR)/figures.txt
+	RUN_DIR=$(CI_RUN_DIR) $(OPENROAD) $(FLOW_DIR)/scripts/floorplan.tcl 2>&1 | tee $(CI_LOG_DIR)/floorplan.log
+	RUN_DIR=$(CI_RUN_DIR) $(OPENROAD) $(FLOW_DIR)/scripts/place_ci.tcl 2>&1 | tee $(CI_LOG_DIR)/place.log
+	@test -s $@ -a $@ -nt $(CI_RUN_DIR)/2_floorplan.odb
+
+# Check the placed design, the three checks side by side
 # Any STA warning while the constraints are read fails the run, such as a query that
 # matches nothing.
-ci: $(RUN_DIR)/3_place.odb
-	MODE=func $(OPENROAD) $(FLOW_DIR)/scripts/ci_check.tcl 2>&1 | tee $(LOG_DIR)/ci_func.log
-	MODE=scan_shift $(OPENROAD) $(FLOW_DIR)/scripts/ci_check.tcl 2>&1 | tee $(LOG_DIR)/ci_scan_shift.log
-	! grep -H "WARNING STA-" $(LOG_DIR)/ci_func.log $(LOG_DIR)/ci_scan_shift.log
-	$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+ci: ci_func ci_scan_shift ci_floorplan
+ci_func ci_scan_shift: ci_%: $(CI_ODB)
+	RUN_DIR=$(CI_RUN_DIR) MODE=$* $(OPENROAD) $(FLOW_DIR)/scripts/ci_check.tcl 2>&1 | tee $(CI_LOG_DIR)/ci_$*.log
+	! grep -H "WARNING STA-" $(CI_LOG_DIR)/ci_$*.log
+ci_floorplan: $(CI_ODB)
+	RUN_DIR=$(CI_RUN_DIR) $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl 2>&1 | tee $(CI_LOG_DIR)/check_floorplan.log
 
 # Floorplan and scan targets on the latest database
 check:

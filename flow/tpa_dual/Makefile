@@ -37,12 +37,12 @@ $(NETLIST): $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(LIBS)
 # Constraints of both modes on the synthesized netlist
 early: $(NETLIST)
 	@echo "tpa_dual: early sign-off"
-	cd $(PROJECT_DIR) && signoff run signoff/tpa_dual.toml --early build/tpa_dual/synth.v
+	cd $(PROJECT_DIR) && signoff run signoff/tpa_dual.toml --early build/tpa_dual/synth.v --out build/signoff/ci_early_dual
 
 # Sources and testbench
 function:
 	@echo "tpa_dual: lock, design and bench"
-	cd $(PROJECT_DIR) && signoff run signoff/tpa_dual.toml --only lock,design,bench,mutants
+	cd $(PROJECT_DIR) && signoff run signoff/tpa_dual.toml --only lock,design,bench,mutants --out build/signoff/ci_function_dual
 
 # Continuous integration, both runs even when one fails
 ci:
