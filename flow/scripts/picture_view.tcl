@@ -19,7 +19,8 @@ gui::set_display_controls "Misc/Module view" visible true
 
 # Show a router report's markers when one is given
 if {[info exists ::env(PICTURE_DRC)]} {
-  gui::load_drc $::env(PICTURE_DRC)
+  odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Router $::env(PICTURE_DRC)
+  gui::select_marker_category Router
 }
 
 # Draw a close-up of one area when asked, else the whole die

@@ -43,13 +43,31 @@ foreach bterm [$block getBTerms] {
 set output_buffer BUFx8_ASAP7_75t_L
 set before [llength [$block getInsts]]
 buffer_ports -outputs -buffer_cell $output_buffer
+
+# Buffer the constant outputs too
+# buffer_ports leaves an output alone where a tie cell drives it.
+proc port_buffered {bterm} {
+  global output_buffer
+  set net [$bterm getNet]
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+  return [expr {[llength $drivers] == 1 && [llength [$net getITerms]] == 1
+    && [[[lindex $drivers 0] getMaster] getName] eq $output_buffer}]
+}
+set constant_outputs 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [port_buffered $bterm]} continue
+  set box [$bterm getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $output_buffer \
+    -location [list $x $y] -buffer_name constant_output_buffer_$constant_outputs \
+    -net_name constant_output_$constant_outputs
+  incr constant_outputs
+}
 set output_buffers [expr {[llength [$block getInsts]] - $before}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-  set net [$bterm getNet]
-  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
-  if {[llength $drivers] != 1 || [[[lindex $drivers 0] getMaster] getName] ne $output_buffer
-      || [llength [$net getITerms]] != 1} {
+  if {![port_buffered $bterm]} {
     error "output [$bterm getName] is not driven by one port buffer alone"
   }
 }
