@@ -5,10 +5,14 @@ source [file join [file dirname [info script]] open.tcl]
 set ::clock_tree_built 1
 read_stage $run_dir/4_cts.odb
 
-# Reserve a quarter of each layer for the detailed router
+# Reserve a quarter of each layer for the detailed router, but none of M7
 # The instances and every M7 track over them but the reserved ones are already
-# routing blockages from the floorplan.
-set_global_routing_layer_adjustment M2-M7 0.25
+# routing blockages from the floorplan. Over an instance each gcell keeps two or
+# three reserved M7 tracks, and with a quarter of those held back the global router
+# sent clk's register root wire round u_channel0 instead of beside the instance
+# pins' clock wire.
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0.0
 
 # Route
 # The global router blocks a hard macro's whole outline on every layer where its
