@@ -1,0 +1,491 @@
+============================
+Parana-TPA integration notes
+============================
+
+The block ``tpa`` is a flat ASAP7 macro of 200.448 um x 148.770 um that you
+place once for each read channel. These notes give what the top level must do
+to place, supply, clock and connect it. They follow what ``tpa_dual``, the
+project's own top with two instances, actually did, and each measured figure
+names the run in the runs table that gave it. The ports and registers are
+specified in *Parana-TPA interface*, and the top's own design in *Parana-TPA
+specification*, section The dual top.
+
+Hand-off views
+==============
+
+``make handoff`` brings both levels up to date through their flow stages,
+runs ``signoff`` again on a level whose last run read other files than those
+now built, and copies every view into ``build/handoff``. Its
+``manifest.txt`` names each file with its size, its md5 and the run that made
+it, together with the commit and whether the working tree differed from it.
+The target stops on any missing input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``tpa.gds``
+     - Layout of the block, with the SRAMs as empty cells of the kit's
+       abstracts
+   * - ``tpa.lef``
+     - Abstract with supply pins on M8, M1 to M6 obstructed and the reserved
+       M7 tracks open
+   * - ``tpa.v``
+     - Final netlist without physical cells
+   * - ``tpa_slow.lib``, ``tpa_typical.lib``, ``tpa_fast.lib``
+     - Timing models at SS, TT and FF, each written in a session with only
+       that corner loaded
+   * - ``tpa_SS.spef``, ``tpa_TT.spef``, ``tpa_FF.spef``
+     - Parasitics that ``signoff`` extracted from the final database
+   * - ``tpa_func.sdc``, ``tpa_scan_shift.sdc``
+     - Constraints of the two modes
+   * - ``tpa_dual.*``
+     - The same views of the top, without abstract and timing models
+   * - ``tpa_ir.json``, ``tpa_dual_ir.json``, ``ir_drop_sum.txt``
+     - Static IR drop of each level and their sum rail by rail
+
+The timing models are written from constraints that put no driving cell on
+any port, so every arc and the insertion delay start at the block's pin. Your
+own driver counts once, in your analysis. The constraints of both modes take
+the reference of their port budgets from ``at_mean_arrival`` in the sign-off
+installation's ``sdc.tcl``, so you need that file to read them.
+
+Placement
+=========
+
+Place every instance in orientation R0, at an x that is a multiple of
+0.192 um (three M7 tracks) and at a y on the 0.270 um row grid. The x grid
+lines the block's reserved M7 tracks up with your own M7 tracks. ``tpa_dual``
+stops in its floorplan stage if an instance is off that grid.
+
+``tpa_dual`` stacks its two instances in one column with a channel between
+them, and keeps its own cells in the margins and the channel (run
+``top_layout``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die of ``tpa_dual``
+     - 220.800 um x 333.180 um
+   * - ``u_channel0`` (south), R0
+     - lower left corner at (10.176, 10.272) um
+   * - ``u_channel1`` (north), R0
+     - lower left corner at (10.176, 174.192) um
+   * - Channel between the instances
+     - 15.150 um
+   * - Rows of the top's cells
+     - cut 1 um from each instance, tap cells every 25 um
+
+Pins
+====
+
+Every signal pin lies on the block's edge, 0.192 um long, on M4 on the west and
+east edges and on M5 on the north and south edges. The spans below are those
+of the abstract of run ``block_single_route``. The outline is frozen, so they
+move only if the pin scripts change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 44 8 30
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span along the edge
+   * - West
+     - M4
+     - ``smp_valid``, ``smp_sample[27:0]``, ``smp_decision[3:0]``
+     - 33
+     - y 71.388 to 77.532 um, in the corridor between the buffer banks
+   * - East
+     - M4
+     - ``coef_valid``, ``coef_index[7:0]``, ``coef_value[15:0]``,
+       ``coef_ready``
+     - 26
+     - y 70.716 to 77.916 um, in the gap between the stores
+   * - North
+     - M5
+     - ``s_axi_*``, ``irq``, ``axi_clk``, ``axi_aresetn``
+     - 113
+     - x 4.380 to 117.276 um
+   * - South
+     - M5
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 20
+     - x 81.516 to 118.908 um
+
+In ``tpa_dual`` the north pins of ``u_channel0`` and the south pins of
+``u_channel1`` face the channel. The top therefore puts the ports of
+``axi_clk``, ``axi_aresetn`` and scan chains 8 to 15 on its side edges at the
+channel's height, so that their paths run along the channel and cross no
+instance (run ``top_clock_rework``).
+
+Power
+=====
+
+The block's supply pins are its M8 straps. Each rail has 16 horizontal
+straps 1.6 um wide on a pitch of 9.216 um, from x = 1.728 um to 198.720 um,
+the first VSS strap at y = 2.820 um and the first VDD strap at y = 5.420 um.
+Your M9 straps must cross them and land on them through V8 arrays. The
+block's grid has no other supply connection.
+
+``tpa_dual`` repeats the block's grid up to M8 in its own rows, runs M9 straps
+1.6 um wide on a pitch of 6.4 um across both instances, and joins M9 to the
+instances' M8 pins with V8 arrays on a cut pitch of 0.114 um. Bumps stand
+every 50 um in both directions, the two rails offset by half a pitch, which
+gives 35 VDD and 24 VSS bumps on its die (run ``top_layout``).
+
+The specification's static IR drop limit of 3% per rail is shared between the
+levels, because their drops add. The block takes 1.0% from its M8 pins down,
+and its analysis holds the pins at the ideal supply. Everything above the pins
+belongs to your 2.0%.
+
+.. list-table:: Static IR drop at TT (percent of the supply)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Block, limit 1.0
+     - Top, limit 2.0
+     - Sum, limit 3.0
+   * - VDD
+     - 0.768
+     - 0.247
+     - 1.015
+   * - VSS
+     - 0.661
+     - 1.921
+     - 2.582
+
+The block's figures come from the ``signoff`` run on the database of run
+``block_single_route``, the top's from the run on the database of run
+``top_final``, and the sums from ``scripts/ir_drop_sum.py`` over both. The
+IR analysis takes the specification's estimates of 3 mW for each 256x64 SRAM
+and 2 mW for each 256x32 SRAM, so these drops are estimates. The sum leaves
+0.4% of margin on VSS, so a top with fewer or farther bumps has little room
+there.
+
+Reserved M7 tracks
+==================
+
+M7 runs vertically on a pitch of 0.064 um. Every third M7 track over the
+block, counted from the block's origin (x = 0, 0.192, 0.384 um and so on), is
+yours. The block has 1,044 of them (run ``placement_taps12``), and its flow
+keeps its own wires and vias clear of them. The check of the abstract in run
+``block_single_route`` found no block wire or via within a spacing of a
+reserved track. Ten router patches on M7 were counted but not checked.
+
+The abstract obstructs M1 to M6 over the whole outline and covers each of the
+block's own M7 tracks with a rectangle one wire wide over the full height. On
+a reserved track you may route a vertical M7 wire of the minimum width
+(0.032 um) across the whole block. You cannot drop a via from it inside the
+outline, widen it or place a repeater on it. A wider wire, or an obstruction of
+your own wider than one wire, asks the layer's wide-metal spacing of 0.072 um,
+which the track pitch does not leave.
+
+Two points from ``tpa_dual`` apply to any top:
+
+* The global router blocks the whole outline of a hard macro on every layer
+  where its abstract has an obstruction, which would close the reserved
+  tracks. ``tpa_dual`` marks the block's master as a core cell while the
+  router builds its grid, so that it reads each obstruction shape, and marks
+  it as a block again after (run ``top_layout``).
+* Blockages of your own over the block's M7 tracks must each be one track
+  wide and slightly narrower than a wire. Strips across both blocked tracks
+  left 17 M7 spacing violations beside the reserved tracks, and single-track
+  strips 2 nm narrower than a wire left none (runs ``top_layout`` and
+  ``top_clock_rework``).
+
+``tpa_dual`` routes the AXI bus of ``u_channel0`` north across ``u_channel1``
+on the reserved tracks to its AXI slices in the north margin, about 165 um of
+M7 with no repeater, and the wire from its ``clk`` port to the root of the
+``clk`` register tree in the channel across ``u_channel0``.
+
+Clocks
+======
+
+``clk`` enters on the south edge and ``axi_clk`` on the north edge. Each must
+reach the block as described in *Parana-TPA interface*, section Ports, with
+``axi_clk`` divided by two from ``clk`` and its rising edges on every other
+rising edge of ``clk``. The block allows at most 25 ps between the arrivals at
+its ``clk`` and ``axi_clk`` pins, and its constraints add that skew to the
+uncertainty of every path between the two clocks (55 ps for setup and 33 ps
+for hold). You must hold that skew at every corner, because paths between the
+two domains inside the block see it whole.
+
+``tpa_dual`` drives each instance pin from a BUFx12 of its own at the port,
+and balances the pins with BUFx4 delay buffers on the extracted route in its
+detailed-route stage. Measured on its final database with the parasitics of
+its ``signoff`` run (run ``top_final``):
+
+.. list-table:: Skew from ``clk`` to ``axi_clk`` at the instance pins (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Instance
+     - SS
+     - FF
+   * - ``u_channel0``
+     - 9.4
+     - 6.9
+   * - ``u_channel1``
+     - -7.7
+     - -2.1
+
+A balance on the global route's estimate does not hold. In run
+``top_clock_rework`` the pins moved by up to 40 ps between the global route and
+the extraction, and ``u_channel1``'s pins ended 59.2 ps apart.
+
+The insertion delay from each clock pin to the block's registers is in the
+timing models as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+``tpa_dual`` balances its own registers against the maximum at SS. Its
+registers' mean arrival is held within 10 ps of the instance pin arrival plus
+that delay, and hold is then repaired at SS and FF.
+
+.. list-table:: Insertion delay of the views of run ``block_single_route`` (ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``clk`` min
+     - ``clk`` max
+     - ``axi_clk`` min
+     - ``axi_clk`` max
+   * - SS
+     - 215.9
+     - 320.8
+     - 299.6
+     - 312.3
+   * - TT
+     - 165.1
+     - 239.4
+     - 221.8
+     - 232.1
+   * - FF
+     - 136.0
+     - 193.3
+     - 175.6
+     - 184.7
+
+The spread on ``clk`` comes from the block's clock gates, whose branches are
+balanced only where they arrive early. The block's ``clk`` registers spread
+over 103.3 ps at SS with placement parasitics (run ``block_single_route``).
+The pin capacitance at SS is 10.2 fF on ``clk`` and 2.6 fF on ``axi_clk``,
+since neither has a port buffer.
+
+Port budgets and drive
+======================
+
+The budgets are the external delays that the block allows at its pins. They
+count from the mean clock arrival at the block's registers, not from the clock
+at its pins, and every minimum delay is 0. Scan ports get half a period of
+their chain's clock in ``func`` and 2.0 ns in ``scan_shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 22 22
+
+   * - Ports
+     - Clock
+     - Input delay, max
+     - Output delay, max
+   * - ``smp_valid``, ``smp_sample[27:0]``, ``smp_decision[3:0]``
+     - ``clk``
+     - 450 ps
+     -
+   * - ``coef_ready``
+     - ``clk``
+     - 400 ps
+     -
+   * - ``coef_valid``, ``coef_index[7:0]``, ``coef_value[15:0]``
+     - ``clk``
+     -
+     - 400 ps
+   * - ``s_axi_*`` inputs
+     - ``axi_clk``
+     - 0.9 ns
+     -
+   * - ``s_axi_*`` outputs, ``irq``
+     - ``axi_clk``
+     -
+     - 0.9 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 500 ps in ``func``, 2.0 ns in shift
+     - 500 ps in ``func``, 2.0 ns in shift
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``axi_clk``
+     - 1.0 ns in ``func``, 2.0 ns in shift
+     - 1.0 ns in ``func``, 2.0 ns in shift
+
+The block's own sign-off drives every input from a BUFx2_ASAP7_75t_L and
+loads every output with 4 fF. Every input that the logic reads drives one
+BUFx4_ASAP7_75t_L placed at its pin, 80 in run ``block_single_route``.
+The clocks have no port buffer, and the 35 AXI inputs that the register map
+leaves unread (``s_axi_awaddr[1:0]``, ``s_axi_wdata[31:2]`` and
+``s_axi_wstrb[3:1]``) connect to nothing inside.
+
+Every output is driven by one BUFx8_ASAP7_75t_L at its pin and by nothing
+else. The buffer is sized for about 165 um of M7, the length of the AXI bus of
+``u_channel0`` over ``u_channel1``. Without it, that bus left 7 pins over the
+320 ps slew limit at SS in the ``signoff`` run on the database of run
+``top_final``. The wire from ``u_channel0``'s own driver of
+``s_axi_bresp[0]`` reached 396.5 ps, and in the other direction ``place599``,
+a BUFx3 of the top driving ``s_axi_wdata[19]`` down to ``u_channel0``, reached
+401.8 ps. Drive a route over a neighbouring instance from a strong buffer
+outside its outline, since no repeater can stand over it.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``axi_aresetn`` the ``axi_clk``
+domain, both active low. Each enters a two-flop synchronizer inside the block
+that synchronizes its assertion and its release, so you may drive both pins
+asynchronously and from any source. Their effect starts and ends two or three
+cycles of the domain's clock after the pin changes, and each domain can be
+reset alone with the outcome that *Parana-TPA interface*, section Resets,
+gives.
+
+The block's constraints bound the path from each reset pin to its first
+synchronizer stage to 500 ps in ``func`` and 5 ns in ``scan_shift``, with no
+hold requirement. With ``test_mode`` at 1 the synchronizers are bypassed and
+the pins reach every register's reset logic directly, so the tester changes
+them only between shifts.
+
+``tpa_dual`` feeds the raw ``rst_n`` and ``axi_aresetn`` to both instances,
+and resets its own flops through synchronizers of its own (``u_reset_core``
+and ``u_reset_axi``).
+
+Scan chains
+===========
+
+Every register is scanned except the synchronizer stages. The flow stitches
+eight chains by placement, each within one clock domain. In ``scan_shift`` the
+tester holds ``test_mode`` and ``scan_en`` at 1 and drives ``clk`` and
+``axi_clk`` at 10 ns. In ``func`` both are held at 0.
+
+.. list-table:: Chains of the block (final netlist of run ``block_route``)
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - Chain
+     - Clock
+     - Flops
+     - Polarity at ``scan_out``
+   * - 0 to 6
+     - ``clk``
+     - 1,046 each
+     - true
+   * - 7
+     - ``axi_clk``
+     - 79
+     - inverted
+
+``scripts/scan_flush.sh`` shifts every chain of a netlist in simulation and
+checks each length and polarity. ``tpa_dual`` brings each instance's chains
+out on ports of its own and adds two chains of its own flops:
+
+.. list-table:: Chains of ``tpa_dual``
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Top ports
+     - Chains
+     - Clock
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``u_channel0`` chains 0 to 7
+     - chain 7 on ``axi_clk``, the rest on ``clk``
+   * - ``scan_in[15:8]``, ``scan_out[15:8]``
+     - ``u_channel1`` chains 0 to 7
+     - chain 15 on ``axi_clk``, the rest on ``clk``
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - the top's ``clk`` flops, 168
+     - ``clk``
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - the top's ``axi_clk`` flops, 432
+     - ``axi_clk``
+
+The lengths of chains 16 and 17 are those of run ``top_layout``.
+
+Registers at the interfaces
+===========================
+
+The block's budgets count from its registers, whose clock arrives 216 to
+321 ps after its ``clk`` pin at SS (section Clocks). A top that drives the
+block straight from its ports would therefore miss hold at every input by
+about that much. Register every
+interface at the top, and balance those registers with the block's registers
+as in section Clocks. ``tpa_dual`` puts these registers at its ports, once for
+each instance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 14 10 18
+
+   * - Interface
+     - Register
+     - Clock
+     - Bits
+     - Placed
+   * - Sample stream
+     - Pipeline register
+     - ``clk``
+     - 33
+     - West margin
+   * - Coefficient port
+     - ``tpa_register_slice``
+     - ``clk``
+     - 24
+     - East margin
+   * - AXI AW, W, B, AR, R
+     - ``tpa_register_slice`` each
+     - ``axi_clk``
+     - 14, 36, 2, 14, 34
+     - North margin
+   * - Interrupt
+     - Pipeline register
+     - ``axi_clk``
+     - 1
+     - North margin
+
+A register slice holds an output register and one skid entry, and its
+``ready`` output comes from a flop. That matters most at the coefficient
+port, because the block's ``coef_ready`` drives the load enables of its output
+register and skid buffer directly, without a register at the pin. The AXI
+registers must run on ``axi_clk`` or on the same phase of ``clk``.
+
+Timing across both levels
+=========================
+
+The top's sign-off on the block's timing models passes paths that fail when
+both levels are timed flat, because a model counts the block's internal paths
+only through its arcs. ``scripts/flat_timing.sh`` reads both levels' netlists
+and sign-off parasitics and times them as one design. On the databases of runs
+``block_single_route`` and ``top_final`` it meets setup and misses hold (run
+``top_final``):
+
+.. list-table:: Flat hold WNS (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mode
+     - SS
+     - FF
+   * - ``func``
+     - -22.4
+     - -29.7
+   * - ``scan_shift``
+     - -38.6
+     - -28.2
+
+The misses lie between ``u_channel1``'s ``s_axi_rdata`` registers and the
+top's AXI slices, and between ``clk`` and ``axi_clk`` registers inside an
+instance, where the flat path sees the ``axi_clk`` leaf 121 ps after the
+``clk`` leaf. Run flat timing on your own top before you sign it off.
