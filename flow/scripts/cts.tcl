@@ -147,10 +147,14 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-# Balance the clock gates' branches
-# The tree builder balances the clock gates against the register tree only coarsely,
-# so the gates' register groups arrive up to 45 ps apart. Buffers are added ahead of
-# each gate whose registers arrive early on average, one a pass.
+# Balance the register groups
+# The tree builder balances the clock gates against the register tree only coarsely:
+# the gated groups arrived 304 to 416 ps against 366 ps for the free registers, and
+# balancing only the early ones left 103 ps of skew. A group is a clock gate's
+# registers or a free leaf net's. Each pass moves the input of a late group's driver
+# up one level of the tree, to the net ahead of the buffer that feeds it, and puts a
+# buffer ahead of an early group's driver, until every group lies within half a step
+# of the free registers' mean.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set clock_gates {}
@@ -159,39 +163,148 @@ foreach inst [$block getInsts] {
 }
 set gate_buffer BUFx2_ASAP7_75t_L
 set gate_step 15.0
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set arrivals [register_arrivals clk]
-  set group_means [dict create]
+set pull_reach 40.0
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { return $iterm }
+  }
+  return ""
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc pin_arrival {iterm} {
+  set pin [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} { return "" }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# Find a register by the name of its clock pin, with or without escapes
+set register_names [dict create]
+foreach inst $core_registers {
+  dict set register_names "[$inst getName]/CLK" $inst
+  dict set register_names [string map {\\ ""} "[$inst getName]/CLK"] $inst
+}
+proc register_inst {pin_name} {
+  global register_names
+  if {[dict exists $register_names $pin_name]} { return [dict get $register_names $pin_name] }
+  return ""
+}
+
+# Group the registers by clock gate, then by leaf net
+proc register_groups {arrivals} {
+  global block clock_gates
+  set groups [dict create]
   foreach inst $clock_gates {
-    set gclk ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} { set gclk [$iterm getNet] }
-    }
     set values {}
-    foreach sink [tree_sinks $gclk] {
+    foreach sink [tree_sinks [[output_iterm $inst] getNet]] {
       if {[dict exists $arrivals $sink]} {
         lappend values [dict get $arrivals $sink]
         dict unset arrivals $sink
       }
     }
-    if {[llength $values] > 0} { dict set group_means $inst [mean $values] }
+    if {[llength $values] > 0} { dict set groups [input_iterm $inst] [list gated $values] }
   }
-  set target [mean [dict values $arrivals]]
-  set sorted_means [lsort -real [dict values $group_means]]
-  puts [format "tpa: pass %d, free registers %.1f ps, gated groups %.1f to %.1f ps" \
-    $pass $target [lindex $sorted_means 0] [lindex $sorted_means end]]
-  set added 0
-  dict for {inst group_mean} $group_means {
-    if {$target - $group_mean < $gate_step / 2} continue
-    insert_buffer -buffer_cell $gate_buffer -load_pins [get_pins "[$inst getName]/CLK"] \
-      -location [lmap xy [$inst getLocation] {um $xy}] \
-      -buffer_name gate_delay_${pass}_$added -net_name gate_delay_${pass}_$added
-    incr added
+  dict for {sink arrival} $arrivals {
+    set inst [register_inst $sink]
+    if {$inst eq ""} continue
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set pin [input_iterm [$driver getInst]]
+    if {$pin eq ""} continue
+    if {[dict exists $groups $pin]} {
+      lassign [dict get $groups $pin] kind values
+      dict set groups $pin [list free [lappend values $arrival]]
+    } else {
+      dict set groups $pin [list free [list $arrival]]
+    }
   }
-  puts "tpa: pass $pass, $added buffers ahead of clock gates"
-  if {$added == 0} break
-  estimate_parasitics -placement
+  return $groups
 }
+
+set arrivals [register_arrivals clk]
+set free_values {}
+dict for {pin entry} [register_groups $arrivals] {
+  lassign $entry kind values
+  if {$kind eq "free"} { lappend free_values {*}$values }
+}
+set target [mean $free_values]
+set pulled 0
+set delayed 0
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set groups [register_groups $arrivals]
+  set all_values [dict values $arrivals]
+  set means [lsort -real [lmap {pin entry} $groups {mean [lindex $entry 1]}]]
+  puts [format "tpa: pass %d, target %.1f ps, %d groups %.1f to %.1f ps, registers %.1f to %.1f ps" \
+    $pass $target [dict size $groups] [lindex $means 0] [lindex $means end] \
+    [tcl::mathfunc::min {*}$all_values] [tcl::mathfunc::max {*}$all_values]]
+  set changes 0
+  dict for {pin entry} $groups {
+    set offset [expr {[mean [lindex $entry 1]] - $target}]
+    set inst [$pin getInst]
+
+    # Pull a late group's driver up the tree
+    # The driver's input moves to the highest net up the tree whose arrival is no
+    # more than the lateness earlier, among nets whose driver stands within reach,
+    # since a long new wire can cost more than the buffers that it skips. Only a
+    # driver that shares its net with others moves, so that no buffer is left
+    # without a load: the parasitics estimate does not follow a deleted net.
+    if {$offset > $gate_step / 2} {
+      set net [$pin getNet]
+      if {[llength [$net getITerms]] < 3} continue
+      set pin_time [pin_arrival $pin]
+      lassign [$inst getLocation] x y
+      set best ""
+      set level_net $net
+      for {set level 0} {$level < 4} {incr level} {
+        set feeder [$level_net getFirstOutput]
+        if {$feeder eq "NULL" || ![string match BUF* [[[$feeder getInst] getMaster] getName]]} break
+        set upper_pin [input_iterm [$feeder getInst]]
+        if {$upper_pin eq "" || [$upper_pin getNet] eq "NULL"} break
+        set upper_driver [[$upper_pin getNet] getFirstOutput]
+        if {$upper_driver eq "NULL"} break
+        set upper_time [pin_arrival $upper_pin]
+        if {$upper_time eq "" || $pin_time - $upper_time > $offset + $gate_step / 2} break
+        lassign [[$upper_driver getInst] getLocation] upper_x upper_y
+        if {[um [expr {abs($x - $upper_x) + abs($y - $upper_y)}]] <= $pull_reach} {
+          set best $upper_pin
+        }
+        set level_net [$upper_pin getNet]
+      }
+      if {$best eq ""} continue
+      set pin_name [string map {\\ ""} "[$inst getName]/[[$pin getMTerm] getName]"]
+      set upper_net [get_nets -of_objects [get_pins [string map {\\ ""} \
+        "[[$best getInst] getName]/[[$best getMTerm] getName]"]]]
+      disconnect_pin [get_nets -of_objects [get_pins $pin_name]] [get_pins $pin_name]
+      connect_pin $upper_net [get_pins $pin_name]
+
+      incr pulled
+      incr changes
+    }
+
+    # Delay an early group's driver
+    if {$offset < -$gate_step / 2} {
+      set name "[$inst getName]/[[$pin getMTerm] getName]"
+      insert_buffer -buffer_cell $gate_buffer -load_pins [get_pins [string map {\\ ""} $name]] \
+        -location [lmap xy [$inst getLocation] {um $xy}] \
+        -buffer_name group_delay_${pass}_$delayed -net_name group_delay_${pass}_$delayed
+      incr delayed
+      incr changes
+    }
+  }
+  puts "tpa: pass $pass, $changes groups moved"
+  if {$changes == 0} break
+  estimate_parasitics -placement
+  set arrivals [register_arrivals clk]
+}
+puts "tpa: $pulled group drivers moved up the tree, $delayed delay buffers ahead of groups"
 
 # Balance the AXI tree against the core tree
 # axi_clk reaches about 80 registers and clk over 7,000, so the AXI tree is far
