@@ -30,15 +30,43 @@ esac
 command -v sta > /dev/null || { echo "FLAT TIMING FAIL: sta is not installed"; exit 1; }
 echo "top $FLAT_TOP_NETLIST, block $FLAT_BLOCK_NETLIST"
 
+# Join both levels' parasitics for each corner
+# Each level's SPEF covers its own side of a net that crosses an instance's
+# edge. The joined SPEF holds each flat net whole, tied at the instance pin, and
+# is written again only when an input or the joiner is newer.
+failed=0
+if [ "$FLAT_DEVELOPMENT_NO_SPEF" = 0 ]; then
+  for corner in SS FF; do
+    top_spef=$top_parasitics/$corner.spef
+    block_spef=$block_parasitics/$corner.spef
+    flat_spef=$build/flat_$corner.spef
+    for input in "$top_spef" "$block_spef"; do
+      [ -r "$input" ] || { echo "FLAT TIMING FAIL: parasitics $input are missing"; exit 1; }
+    done
+    if [ -s "$flat_spef" ] && [ "$flat_spef" -nt "$top_spef" ] && [ "$flat_spef" -nt "$block_spef" ] \
+         && [ "$flat_spef" -nt scripts/join_spef.py ]; then
+      echo "joined parasitics at $corner are up to date: $flat_spef"
+      continue
+    fi
+    echo "joining parasitics at $corner"
+    rm -f "$flat_spef"
+    if ! python3 scripts/join_spef.py --top "$top_spef" --block "$block_spef" \
+         --instance u_channel0 --instance u_channel1 --output "$flat_spef.part"; then
+      rm -f "$flat_spef.part"
+      echo "FLAT TIMING FAIL: the parasitics at $corner cannot be joined"
+      exit 1
+    fi
+    mv "$flat_spef.part" "$flat_spef"
+  done
+fi
+
 # Time each mode and corner in its own session
 # The flat design has about 200,000 cells, so the sessions run one at a time.
-failed=0
 results=()
 for mode in func scan_shift; do
   for corner in SS FF; do
     export FLAT_MODE=$mode FLAT_CORNER=$corner
-    export FLAT_TOP_SPEF=$top_parasitics/$corner.spef
-    export FLAT_BLOCK_SPEF=$block_parasitics/$corner.spef
+    export FLAT_SPEF=$build/flat_$corner.spef
     log=$build/${mode}_$corner.log
     echo "timing $mode at $corner"
     start=$SECONDS
@@ -47,7 +75,7 @@ for mode in func scan_shift; do
     code=$?
     grep -E "^flat_timing: " "$log" | grep -v "^flat_timing: mode "
     echo "$mode $corner took $((SECONDS - start)) s"
-    if [ $(grep -c "^flat_timing: RESULT" "$log") -ne 2 ]; then
+    if [ $(grep -c "^flat_timing: RESULT" "$log") -ne 3 ]; then
       echo "no slack from $mode at $corner, see $log"
       failed=$((failed + 1))
     elif [ $code -ne 0 ] && ! { [ $code -eq 3 ] && [ "$FLAT_DEVELOPMENT_NO_SPEF" = 1 ]; }; then
@@ -60,9 +88,12 @@ for mode in func scan_shift; do
 done
 
 # Summarize
+# The count is of loaded drivers without full parasitics, which must be none.
 if [ ${#results[@]} -gt 0 ]; then
   echo "mode corner check WNS(ps) TNS(ps)"
-  printf '%s\n' "${results[@]}" | sed 's/ ps//g; s/ WNS / /; s/ TNS / /'
+  printf '%s\n' "${results[@]}" | grep -v " unannotated " | sed 's/ ps//g; s/ WNS / /; s/ TNS / /'
+  echo "mode corner unannotated"
+  printf '%s\n' "${results[@]}" | grep " unannotated " | sed 's/ unannotated / /'
 fi
 if [ $failed -ne 0 ]; then
   echo "FLAT TIMING FAIL: $failed of 4 sessions"

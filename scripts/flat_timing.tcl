@@ -8,12 +8,6 @@ set platform_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set instances {u_channel0 u_channel1}
 set with_spef [expr {![info exists ::env(FLAT_DEVELOPMENT_NO_SPEF)] || $::env(FLAT_DEVELOPMENT_NO_SPEF) ne "1"}]
 
-# Allow a few nets without parasitics in each level
-# Nets that join only pins under one cell, such as a tie cell's output to a macro
-# pin, can carry no extracted wire. More than this many unannotated drivers means
-# that a SPEF was written for another netlist or read under the wrong path.
-set unannotated_limit 20
-
 proc fail {message} {
   puts "flat_timing: FAIL $message"
   exit 1
@@ -31,10 +25,8 @@ need $top_netlist "top netlist"
 need $block_netlist "block netlist"
 need $sdc "constraints of mode $mode"
 if {$with_spef} {
-  set top_spef $::env(FLAT_TOP_SPEF)
-  set block_spef $::env(FLAT_BLOCK_SPEF)
-  need $top_spef "top parasitics"
-  need $block_spef "block parasitics"
+  set flat_spef $::env(FLAT_SPEF)
+  need $flat_spef "flat parasitics"
 }
 puts "flat_timing: mode $mode, corner $corner"
 
@@ -55,14 +47,10 @@ read_verilog $top_netlist
 link_design tpa_dual
 puts "flat_timing: linked [llength [get_cells -hierarchical *]] instances"
 
-# Read each level's parasitics
+# Read the joined parasitics of both levels
 if {$with_spef} {
-  puts "flat_timing: reading $top_spef"
-  read_spef $top_spef
-  foreach instance $instances {
-    puts "flat_timing: reading $block_spef for $instance"
-    read_spef -path $instance $block_spef
-  }
+  puts "flat_timing: reading $flat_spef"
+  read_spef $flat_spef
 } else {
   puts "flat_timing: DEVELOPMENT RUN without parasitics, the figures are no result"
 }
@@ -80,34 +68,85 @@ if {$mode eq "scan_shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Read the top's parasitics again
+# Read the parasitics again
 # The port loads that the SDC sets after the first read_spef are not timed until
 # the parasitics of their nets are read once more.
 if {$with_spef} {
-  read_spef $top_spef
+  read_spef $flat_spef
 }
 
-# Count drivers without parasitics in each level
+# Count loaded drivers without full parasitics in each level
+# A driver whose output reaches no load is set aside, because it has no net to
+# annotate. These are the tree builder's dummy loads (clkload*), tie cells left
+# without a load, and drivers of nets that no cell reads.
+proc has_load {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin in {"" NULL}} { fail "annotation report names $pin_name, which the design does not hold" }
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        $edges finish
+        return 1
+      }
+    }
+    $edges finish
+  }
+  return 0
+}
+
 set annotation_file $report_dir/${mode}_$corner.annotation.rpt
 report_parasitic_annotation -report_unannotated > $annotation_file
 set counts [dict create top 0 u_channel0 0 u_channel1 0]
+set unloaded 0
+set listed [dict create]
+set seen [dict create none 0 partial 0]
+set section ""
 set source [open $annotation_file]
 foreach line [split [read $source] "\n"] {
-  set line [string trim $line]
-  if {$line eq "" || [string match "Found *" $line]} continue
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> number partial]} {
+    set section [expr {$partial eq "" ? "none" : "partial"}]
+    dict set listed $section $number
+    continue
+  }
+  if {[string trim $line] eq ""} continue
+
+  # Skip the loads listed under a partially annotated driver
+  if {[string match "  *" $line]} {
+    if {$section ne "partial"} { fail "unexpected line in $annotation_file: $line" }
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> driver]} { fail "unexpected line in $annotation_file: $line" }
+  if {$section eq ""} { fail "driver before any heading in $annotation_file: $line" }
+  dict incr seen $section
+  if {$section eq "none" && ![has_load $driver]} {
+    incr unloaded
+    continue
+  }
   set level top
   foreach instance $instances {
-    if {[string match "$instance/*" $line]} { set level $instance }
+    if {[string match "$instance/*" $driver]} { set level $instance }
   }
   dict incr counts $level
 }
 close $source
-set faults {}
-dict for {level count} $counts {
-  puts "flat_timing: $level has $count drivers without full parasitics"
-  if {$with_spef && $count > $unannotated_limit} {
-    lappend faults "$count drivers in $level without parasitics"
+
+# Check that every listed driver was read
+foreach section {none partial} {
+  if {![dict exists $listed $section] || [dict get $listed $section] != [dict get $seen $section]} {
+    fail "cannot read $annotation_file"
   }
+}
+set faults {}
+set unannotated 0
+dict for {level count} $counts {
+  puts "flat_timing: $level has $count loaded drivers without full parasitics"
+  incr unannotated $count
+}
+puts "flat_timing: $unloaded drivers without a load set aside"
+puts "flat_timing: RESULT $mode $corner unannotated $unannotated"
+if {$with_spef && $unannotated > 0} {
+  lappend faults "$unannotated loaded drivers without full parasitics, listed in $annotation_file"
 }
 
 # Find unconstrained endpoints
@@ -131,6 +170,8 @@ foreach {check side} {setup max hold min} {
   }
   report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded \
     > $report_dir/${mode}_$corner.$check.rpt
+  report_checks -path_delay $side -slack_max 0 -group_path_count 100000 -format summary \
+    > $report_dir/${mode}_$corner.$check.violators.rpt
 }
 
 if {[llength $faults] > 0} {
