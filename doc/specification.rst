@@ -776,6 +776,19 @@ the pins adds to the crossing paths. The specification limits that skew to
 33 ps for hold across the domains. Without the allowance the block would be
 timed with aligned edges that the top cannot deliver.
 
+The layout flow repairs hold across the domains against a larger figure, so
+that the crossings also hold in flat timing of the top. At the top the two
+trees share no path, so the 5% early and late derates apply to the top's
+whole insertion of both clocks. The top's insertion up to the block's pins was
+141.4 ps (``clk``) and 153.2 ps (``axi_clk``) at SS
+(`flat_timing <../runs/flat_timing.rst>`_), and 5% of their sum is 15 ps.
+With the 8 ps of each clock and the 25 ps pin allowance this gives 48 ps.
+From ``clk`` to ``axi_clk`` the block's own run also places ``clk`` 18 ps after
+``axi_clk``, since the driving cell on each clock port loads the larger tree
+more, and no top gives that back. The flow therefore repairs hold against
+66 ps from ``clk`` to ``axi_clk`` and 48 ps from ``axi_clk`` to ``clk``, in
+its global-route and ECO stages. The SDC keeps 33 ps, which sign-off checks.
+
 Resets
 ------
 

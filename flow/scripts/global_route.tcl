@@ -90,6 +90,14 @@ close $figures
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
+# Hold between the clocks as the top gives them
+# At the top clk and axi_clk enter on separate ports, so their trees share no path,
+# and the derates on the top's part and the pin skew that the top may leave come on
+# top of this block's own crossing. Hold is repaired against 66 ps from clk to
+# axi_clk and 48 ps back, derived in the specification, where the SDC holds 33 ps.
+foreach {from to hold} {clk axi_clk 66 axi_clk clk 48} {
+  set_clock_uncertainty -hold $hold -from [get_clocks $from] -to [get_clocks $to]
+}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 12
 set_case_analysis 0 [get_ports scan_en]
