@@ -14,8 +14,9 @@ ASAP7 for 1.0 GHz at the slow corner, and the top `tpa_dual` places it twice.
 
 The block is built with 12 equalizer taps (`rtl/tpa_pkg.sv`). The
 specification is in [doc/specification.rst](doc/specification.rst), the ports
-and registers in [doc/interface.rst](doc/interface.rst), the review of the
-plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
+and registers in [doc/interface.rst](doc/interface.rst), the integration notes
+for the top level in [doc/integration.rst](doc/integration.rst), the review of
+the plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/runs.rst](runs/runs.rst).
 
 ## Status
@@ -47,7 +48,9 @@ of both levels is listed in signoff/pending.
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
 | Coefficients bit-exact against the model | every word | every bench run passes at both levels | signoff bench, ab0a8da (RTL) |
-| Adaptation cycles without stalls | at most 24,000 | 13,346 | signoff bench (workload), ab0a8da |
+| Adaptation cycles without stalls, TAPS 12 (as built) | at most 24,000 | 13,346 | signoff bench (workload) and `make throughput`, ab0a8da (RTL) |
+| Adaptation cycles without stalls, TAPS 16 | at most 24,000 | 15,526 | `make throughput` (workload, cases from the model at TAPS 16), ab0a8da (RTL), d82d0a2 |
+| Adaptation cycles without stalls, TAPS 18 | at most 24,000 | 16,854 | `make throughput` (workload, cases from the model at TAPS 18), ab0a8da (RTL), d82d0a2 |
 | Setup at SS, 1.0 GHz, after routing | met | +9.7 ps | signoff slack, [block_single_route](runs/block_single_route.rst), fea8743 |
 | Hold at SS and FF after routing | met | +9.6 ps | signoff slack, [block_single_route](runs/block_single_route.rst), fea8743 |
 | AXI clock at SS | met | +404.2 ps (OpenRCX) | [block_single_route](runs/block_single_route.rst), fea8743 |
@@ -60,7 +63,7 @@ of both levels is listed in signoff/pending.
 | Pin edges, reserved M7 tracks, chains | as specified | pass | scripts/check_floorplan.tcl in CI on a clean checkout of a42ffa5 |
 | Scan shift through every chain | every chain flushes | pass on the final netlist (7 x 1,046 and 1 x 79 flops) | scripts/scan_flush.sh, fea8743 |
 | Coverage | 90% lines and branches | 98.5% and 97.5% | signoff coverage, ab0a8da |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | [function_checks](runs/function_checks.rst) |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20); the five survivors change no port, and their proofs stop at a fixed CPU limit (pending row `tool:`) | [mutants](runs/mutants.rst) |
 | Static IR drop | 1.0% per rail in the block, 2.0% in the top, 3% summed | block 0.77% (VDD) and 0.66% (VSS); top 0.25% and 1.92%; summed 1.02% and 2.58% | signoff ir at both levels, scripts/ir_drop_sum.py, fea8743 and 363b096 |
 | DRC, LVS | clean | fail: 162 DRC markers on M4 to V5 in 63 sampled windows, 184 LVS shorts, from the unfinished route | signoff drc and lvs, fea8743 |
 | Antennas | clean | not applicable: the kit has no antenna rules | signoff antenna |
@@ -101,16 +104,34 @@ of both levels is listed in signoff/pending.
   sets a register skew of about 103 ps at SS.
 - One mutant short of the 85% bar over all modules: the five survivors cannot
   be reached by any legal input (signoff/pending gives each reason).
-- CI takes about 40 minutes against the aim of 20 minutes, mostly in
-  synthesis and timing-driven global placement of 100,000 cells.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the model's tests, the store map check at TAPS 12, 18 and
-20, `signoff run --only lock,design,bench,mutants` at both levels, the
-four-state reset check in Icarus, the block's flow through global placement
-with its checks, and `signoff run --early` at both levels.
+20, `signoff run --only lock,design,bench,mutants,coverage` on the block and
+`--only lock,design,bench,mutants` on the top, the four-state reset check in
+Icarus, the planned-size check on the synthesized netlist, the block's flow
+through global placement with its checks, and `signoff run --early` at both
+levels.
+
+`.ci/run` calls `make -k -j 8 --output-sync=target`, so the steps run side by
+side and each prints its output in one piece when it ends. The block's
+synthesis, floorplan and placement form the longest chain and start first. The
+signoff runs beside them are started with `nice`, so that the chain keeps its
+cores, and each writes a folder of its own under `build/signoff/`.
+
+CI floorplans and places the block in `build/flow/ci`, apart from the sign-off
+stages in `build/flow/base`, from the same synthesized netlist. Its placement,
+`flow/scripts/place_ci.tcl`, runs the flow's own placement script with the
+timing-driven passes taken out. Those passes buffer and resize the netlist and
+time it again, and no CI check depends on them. The CI database therefore has
+neither the repair buffers nor the placed slack of the flow, and the figures in
+`build/flow/ci/figures.txt` are not the flow's. The constraint, macro and
+supply checks, the floorplan and scan check and the early sign-off read it as
+they read the flow's placement before. You get the timing-driven placement
+from `make place` and `make signoff`. A clean checkout took 611 s on six cores
+of a loaded machine, against 2,513 s before, at 1cd3095.
 
 Other targets:
 
@@ -125,6 +146,8 @@ Other targets:
 | `make -C flow/tpa_dual layout` | the top's layout on the block's views |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` at both levels and the own checks (hours) |
 | `make own-checks` | the SLVT share, outline, clock and summed IR checks on what is built |
+| `make throughput` | the workload's adaptation cycles at TAPS 12, 16 and 18 against the 24,000-cycle bound |
+| `make handoff` | every hand-off view of both levels in build/handoff, with a manifest |
 
 The project needs these installed tools: `signoff` (the project's sign-off
 command), OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
@@ -142,5 +165,5 @@ Python 3 and GNU make. Build output goes to `build/`.
 | flow/ | synthesis settings, constraints by mode, the Tcl stages and their Makefile |
 | signoff/ | the sign-off configurations, the specification's limits and the open items |
 | designs/ | the design descriptions that signoff reads |
-| doc/ | specification, interface and design review |
+| doc/ | specification, interface, integration notes and design review |
 | runs/ | the runs table, run records and the layout picture |
