@@ -246,6 +246,23 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     $pass $target [dict size $groups] [lindex $means 0] [lindex $means end] \
     [tcl::mathfunc::min {*}$all_values] [tcl::mathfunc::max {*}$all_values]]
   set changes 0
+  # Delay the early groups first, then pull the late ones
+  # A buffer put in on a net whose pins moved in the same pass stops the parasitics
+  # estimate (EST-0104), so the moves come after every insertion of the pass.
+  dict for {pin entry} $groups {
+    set offset [expr {[mean [lindex $entry 1]] - $target}]
+    set inst [$pin getInst]
+
+    # Delay an early group's driver
+    if {$offset < -$gate_step / 2} {
+      set name "[$inst getName]/[[$pin getMTerm] getName]"
+      insert_buffer -buffer_cell $gate_buffer -load_pins [get_pins [string map {\\ ""} $name]] \
+        -location [lmap xy [$inst getLocation] {um $xy}] \
+        -buffer_name group_delay_${pass}_$delayed -net_name group_delay_${pass}_$delayed
+      incr delayed
+      incr changes
+    }
+  }
   dict for {pin entry} $groups {
     set offset [expr {[mean [lindex $entry 1]] - $target}]
     set inst [$pin getInst]
@@ -279,23 +296,10 @@ for {set pass 1} {$pass <= 5} {incr pass} {
         set level_net [$upper_pin getNet]
       }
       if {$best eq ""} continue
-      set pin_name [string map {\\ ""} "[$inst getName]/[[$pin getMTerm] getName]"]
-      set upper_net [get_nets -of_objects [get_pins [string map {\\ ""} \
-        "[[$best getInst] getName]/[[$best getMTerm] getName]"]]]
-      disconnect_pin [get_nets -of_objects [get_pins $pin_name]] [get_pins $pin_name]
-      connect_pin $upper_net [get_pins $pin_name]
+      $pin disconnect
+      $pin connect [$best getNet]
 
       incr pulled
-      incr changes
-    }
-
-    # Delay an early group's driver
-    if {$offset < -$gate_step / 2} {
-      set name "[$inst getName]/[[$pin getMTerm] getName]"
-      insert_buffer -buffer_cell $gate_buffer -load_pins [get_pins [string map {\\ ""} $name]] \
-        -location [lmap xy [$inst getLocation] {um $xy}] \
-        -buffer_name group_delay_${pass}_$delayed -net_name group_delay_${pass}_$delayed
-      incr delayed
       incr changes
     }
   }
