@@ -368,3 +368,176 @@ What remains open
 
 .. _block_single_route: block_single_route.rst
 .. _top_final: top_final.rst
+
+Port budgets and scan enable in the flat run
+============================================
+
+This run took the same copied inputs again (the block at fea8743, the top at
+363b096) and changed only how the flat sessions read the top's constraints.
+Two misses of the flat run came from that reading and not from the design.
+The top's input ports missed hold by up to 17.6 ps at FF, and both
+``scan_shift`` sessions counted 15,722 unconstrained endpoints, so they could
+never pass.
+
+Reference of the port budgets
+-----------------------------
+
+The top's SDCs set each port budget against the register that
+``at_mean_arrival`` finds nearest the mean clock arrival. In the top's own
+sign-off the instances are macros, and the mean is taken over the top's 171
+``clk`` and 435 ``axi_clk`` registers. Flat, the mean also takes in the 14,662
+``clk`` registers of the two instances, where the clock arrives earlier, so the
+``clk`` reference became an instance register and every budget on ``clk``
+started 33 to 51 ps early. On ``axi_clk`` the reference was already one of the
+top's registers, but a different one, about 14 ps early.
+
+``scripts/flat_timing.tcl`` now writes the constraints as read
+(``MODE_CORNER.read.sdc``) and sets every port delay that has a reference pin
+again, with the SDC's own values, against the top's register nearest the mean
+of the top's registers alone. The result is written to
+``MODE_CORNER.timed.sdc``. The committed SDCs and the sign-off helper are not
+changed. The registers chosen are those of the top's own sign-off at both
+corners and in both modes (``_4491_`` at SS and ``_4498_`` at FF on ``clk``,
+``_4250_`` on ``axi_clk``)::
+
+   flat_timing: clk budgets from _4491_/CLK (461.4 ps), nearest the mean of the top's 171 registers (461.6 ps), in place of u_channel1/u_solver/y_value[0][20]$_DFFE_PP_/CLK (418.4 ps)
+   flat_timing: axi_clk budgets from _4250_/CLK (481.0 ps), nearest the mean of the top's 435 registers (477.3 ps), in place of _4289_/CLK (466.8 ps)
+   flat_timing: 296 port delays on clk set again
+   flat_timing: 456 port delays on axi_clk set again
+
+The latencies in parentheses are midway between the early and the late
+arrival, at SS in ``func``. The reset ports have no reference pin and keep
+their delays. The outputs move with the inputs, so setup at the outputs gains
+what the inputs lose. At FF in ``func`` the worst setup path, to
+``scan_out[12]``, went from 140.4 ps to 173.9 ps, and ``scan_in[12]`` into
+``u_channel1`` went from 269.7 ps to 236.2 ps.
+
+Of the input ports, only ``scan_in[17]`` into ``_4635_`` still misses hold,
+by 4.9 ps at FF, which is the top's own sign-off figure. In ``scan_shift``,
+``scan_in[16]`` into ``_4430_`` now passes by 16.9 ps at FF and 34.4 ps at SS.
+
+Scan enable in shift
+--------------------
+
+The shift SDC gives ``scan_en`` no delay. It holds it at 1 by case analysis,
+so the top's own sign-off never times the scan enable pins. The flat session
+frees ``scan_en`` so that the gated registers are clocked, and its 15,722 scan
+enable pins were then left without a launch. In the flat ``scan_shift``
+sessions ``scan_en`` now takes the delays of ``scan_in[0]``, 2,000 ps late and
+0 ps early against ``clk`` with the top's reference, because the tester drives
+it with the scan inputs. The pins on ``axi_clk`` are timed across the two
+clocks with the crossing's uncertainty.
+
+.. list-table:: Worst scan enable paths after the change (ps)
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Endpoint
+     - Slack
+   * - Setup
+     - SS
+     - ``u_channel1/u_axi/host_addr[0]$_DFFE_PP_/SE``
+     - +5,990.9
+   * - Hold
+     - SS
+     - ``_4371_/SE``
+     - +394.4
+   * - Setup
+     - FF
+     - ``u_channel1/u_axi/host_addr[0]$_DFFE_PP_/SE``
+     - +6,361.7
+   * - Hold
+     - FF
+     - ``_4370_/SE``
+     - +283.3
+
+An unconstrained endpoint still fails the session. For a bad input, a copy
+of the shift SDC with chain 16 left out of the core chains was read through
+``FLAT_CONSTRAINTS``, which points the script at another folder of
+constraints. The session at SS reported the two endpoints that lost their
+budget and ended with exit code 1::
+
+   flat_timing: 2 unconstrained endpoints
+   flat_timing: RESULT scan_shift SS unconstrained 2
+   flat_timing: FAIL 2 loaded drivers without full parasitics, listed in .../scan_shift_SS.annotation.rpt, 2 unconstrained endpoints, listed in .../scan_shift_SS.check_setup.rpt
+
+The listed endpoints were ``scan_out[16]`` and ``_4430_/SI``. Each session
+now also prints its count of unconstrained endpoints as a result line, and
+``scripts/flat_timing.sh`` lists it beside the count of drivers without
+parasitics.
+
+Figures
+-------
+
+.. list-table:: Flat timing before the change, with the top's reference, and with scan_en's budget as well (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+     - Hold TNS
+     - Unannotated
+     - Unconstrained
+   * - func
+     - SS
+     - +9.7, +9.7, +9.7
+     - -8.1, +1.9, +1.9
+     - -8.1, 0.0, 0.0
+     - 2, 2, 2
+     - 0, 0, 0
+   * - func
+     - FF
+     - +140.4, +173.9, +173.9
+     - -17.6, -13.8, -13.8
+     - -541.8, -433.8, -433.8
+     - 2, 2, 2
+     - 0, 0, 0
+   * - scan_shift
+     - SS
+     - +4,197.1, +4,197.1, +4,197.1
+     - -15.3, +1.9, +1.9
+     - -15.3, 0.0, 0.0
+     - 2, 2, 2
+     - 15,722, 15,722, 0
+   * - scan_shift
+     - FF
+     - +4,517.6, +4,517.6, +4,517.6
+     - -17.6, -13.8, -13.8
+     - -572.5, -433.8, -433.8
+     - 2, 2, 2
+     - 15,722, 15,722, 0
+
+Each cell gives the figure before, with the top's reference alone, and with
+both changes. The budget of ``scan_en`` is set only in shift, so ``func`` is
+the same in the last two runs. A session took 138 to 168 s and 2.9 GB on two
+threads.
+
+.. list-table:: Hold misses by group at FF after both changes (endpoints, worst slack in ps)
+   :header-rows: 1
+
+   * - Group
+     - func
+     - scan_shift
+   * - clk to axi_clk inside an instance
+     - 64, -13.8
+     - 64, -13.8
+   * - From the top's input ports to its registers
+     - 1, -4.9
+     - 1, -4.9
+
+Nothing misses hold at SS in either mode.
+
+What remains open
+-----------------
+
+* Every session still fails on the top's two open nets, whose drivers have no
+  parasitics.
+* clk to axi_clk inside the instances misses at FF by up to 13.8 ps in both
+  modes, until the block is rebuilt with the larger hold uncertainty of its
+  repair.
+* ``scan_in[17]`` misses hold by 4.9 ps at FF, as in the top's own sign-off.
+* The delays of ``scan_en`` are the flat run's own choice. Neither level's SDC
+  gives it a budget, because both hold it constant in shift.
+* TT was not run, and neither level's ``signoff`` was run again.

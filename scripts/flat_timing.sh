@@ -75,7 +75,7 @@ for mode in func scan_shift; do
     code=$?
     grep -E "^flat_timing: " "$log" | grep -v "^flat_timing: mode "
     echo "$mode $corner took $((SECONDS - start)) s"
-    if [ $(grep -c "^flat_timing: RESULT" "$log") -ne 3 ]; then
+    if [ $(grep -c "^flat_timing: RESULT" "$log") -ne 4 ]; then
       echo "no slack from $mode at $corner, see $log"
       failed=$((failed + 1))
     elif [ $code -ne 0 ] && ! { [ $code -eq 3 ] && [ "$FLAT_DEVELOPMENT_NO_SPEF" = 1 ]; }; then
@@ -88,12 +88,13 @@ for mode in func scan_shift; do
 done
 
 # Summarize
-# The count is of loaded drivers without full parasitics, which must be none.
+# The counts are of loaded drivers without full parasitics and of unconstrained
+# endpoints, which must both be none.
 if [ ${#results[@]} -gt 0 ]; then
   echo "mode corner check WNS(ps) TNS(ps)"
-  printf '%s\n' "${results[@]}" | grep -v " unannotated " | sed 's/ ps//g; s/ WNS / /; s/ TNS / /'
-  echo "mode corner unannotated"
-  printf '%s\n' "${results[@]}" | grep " unannotated " | sed 's/ unannotated / /'
+  printf '%s\n' "${results[@]}" | grep -E " (setup|hold) " | sed 's/ ps//g; s/ WNS / /; s/ TNS / /'
+  echo "mode corner count"
+  printf '%s\n' "${results[@]}" | grep -E " (unannotated|unconstrained) "
 fi
 if [ $failed -ne 0 ]; then
   echo "FLAT TIMING FAIL: $failed of 4 sessions"

@@ -20,7 +20,9 @@ proc need {path what} {
 # Check the inputs first
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set block_netlist $::env(FLAT_BLOCK_NETLIST)
-set sdc $project_dir/flow/constraints/tpa_dual_$mode.sdc
+set constraints_dir $project_dir/flow/constraints
+if {[info exists ::env(FLAT_CONSTRAINTS)]} { set constraints_dir $::env(FLAT_CONSTRAINTS) }
+set sdc $constraints_dir/tpa_dual_$mode.sdc
 need $top_netlist "top netlist"
 need $block_netlist "block netlist"
 need $sdc "constraints of mode $mode"
@@ -28,7 +30,7 @@ if {$with_spef} {
   set flat_spef $::env(FLAT_SPEF)
   need $flat_spef "flat parasitics"
 }
-puts "flat_timing: mode $mode, corner $corner"
+puts "flat_timing: mode $mode, corner $corner, constraints $sdc"
 
 # Read the corner's libraries
 set libraries {}
@@ -74,6 +76,89 @@ if {$mode eq "scan_shift"} {
 if {$with_spef} {
   read_spef $flat_spef
 }
+
+# Count the port budgets from the top's own registers
+# The SDC's at_mean_arrival averages over every register in the session, which flat
+# takes in both instances, where the clock arrives earlier than at the top's own
+# registers. Set each port delay that has a reference pin again, with the SDC's
+# values, against the top's register nearest the mean of the top's registers alone.
+# That is the register of the top's own sign-off, where the instances are macros.
+proc clock_latency {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc top_reference {clock instances} {
+  set ranked {}
+  set total 0.0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] in $instances} continue
+    set latency [clock_latency $pin]
+    lappend ranked [list $latency $name]
+    set total [expr {$total + $latency}]
+  }
+  if {[llength $ranked] == 0} { fail "no register of the top is clocked by $clock" }
+  set mean [expr {$total / [llength $ranked]}]
+  set nearest {}
+  foreach entry [lsort -index 1 $ranked] {
+    set offset [expr {abs([lindex $entry 0] - $mean)}]
+    if {![llength $nearest] || $offset < [lindex $nearest 0]} {
+      set nearest [list $offset {*}$entry]
+    }
+  }
+  lassign $nearest offset latency name
+  return [list $name $latency $mean [llength $ranked]]
+}
+
+set read_sdc_file $report_dir/${mode}_$corner.read.sdc
+write_sdc $read_sdc_file
+set source [open $read_sdc_file]
+set written [split [read $source] "\n"]
+close $source
+set budget_lines {}
+set references [dict create]
+set moved [dict create]
+set reference_pattern {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\] .*(-reference_pin \[get_pins \{([^\}]*)\}\])}
+foreach line $written {
+  if {![regexp $reference_pattern $line -> clock reference old_pin]} continue
+  if {![dict exists $references $clock]} {
+    lassign [top_reference $clock $instances] pin latency mean count
+    set old_latency [clock_latency [get_pins $old_pin]]
+    puts [format "flat_timing: %s budgets from %s (%.1f ps), nearest the mean of the top's %d registers (%.1f ps), in place of %s (%.1f ps)" \
+      $clock $pin $latency $count $mean $old_pin $old_latency]
+    dict set references $clock $pin
+  }
+  set line [string map [list $reference "-reference_pin \[get_pins \{[dict get $references $clock]\}\]"] $line]
+  eval $line
+  lappend budget_lines $line
+  dict incr moved $clock
+}
+if {[llength $budget_lines] == 0} { fail "no port delay with a reference pin in $read_sdc_file" }
+dict for {clock count} $moved {
+  puts "flat_timing: $count port delays on $clock set again"
+}
+
+# Give scan_en the budget of the scan inputs
+# Freed in shift, scan_en reaches the scan enable pin of every scan flop and clock
+# gate, and without a launch these count as unconstrained. The tester drives it with
+# the scan inputs, so it takes the delays of scan_in[0] against clk. Its pins on
+# axi_clk are then timed across the clocks, with the crossing's uncertainty.
+if {$mode eq "scan_shift"} {
+  set scan_enable_lines 0
+  foreach line $budget_lines {
+    if {[string first "\[get_ports {scan_in\[0\]}\]" $line] < 0} continue
+    eval [string map [list "\[get_ports {scan_in\[0\]}\]" "\[get_ports {scan_en}\]"] $line]
+    incr scan_enable_lines
+  }
+  if {$scan_enable_lines == 0} { fail "scan_in\[0\] has no budget to give scan_en" }
+  puts "flat_timing: scan_en takes the $scan_enable_lines delays of scan_in\[0\]"
+}
+write_sdc $report_dir/${mode}_$corner.timed.sdc
 
 # Count loaded drivers without full parasitics in each level
 # A driver whose output reaches no load is set aside, because it has no net to
@@ -156,6 +241,7 @@ set source [open $setup_file]
 set unconstrained [regexp -all -line {^\s+\S+$} [read $source]]
 close $source
 puts "flat_timing: $unconstrained unconstrained endpoints"
+puts "flat_timing: RESULT $mode $corner unconstrained $unconstrained"
 if {$unconstrained > 0} {
   lappend faults "$unconstrained unconstrained endpoints, listed in $setup_file"
 }
