@@ -14,6 +14,21 @@ read_stage $run_dir/4_cts.odb
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.0
 
+# Keep M7 off the instances' side edges
+# With M7 free the router took sample-port nets up to M7 over u_channel0 and down
+# again at the pin, through the instance's obstructions (14 shorts in a trial).
+# The side pins are reached from the margin on M4 to M6.
+set edge_strip 2.0
+foreach name {u_channel0 u_channel1} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set y0 [um [$box yMin]]
+  set y1 [um [$box yMax]]
+  foreach {x0 x1} [list [um [$box xMin]] [expr {[um [$box xMin]] + $edge_strip}] \
+                     [expr {[um [$box xMax]] - $edge_strip}] [um [$box xMax]]] {
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer M7 -adjustment 1.0
+  }
+}
+
 # Route
 # The global router blocks a hard macro's whole outline on every layer where its
 # LEF has any obstruction, which would close the reserved M7 tracks. The instances'
