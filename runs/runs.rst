@@ -117,6 +117,24 @@ run is the file named in the first column.
      - 0 after repair
      - 0
      - 4,213 (top's own)
+   * - `block_closure`_
+     - ab0a8da
+     - rebuilt from synthesis; routed to the end, ECO routed to the end, final database, GDS and views
+     - +5.4 / 0.0 (OpenRCX and signoff)
+     - +329.0 (OpenRCX)
+     - +13.2 SS, +3.6 FF (OpenRCX); +11.7 in signoff
+     - 0
+     - 0 (route and ECO); signoff routing, DRC and LVS clean
+     - 109,745 / 12,957
+   * - `top_closure`_ (``tpa_dual``)
+     - ab0a8da
+     - final database and GDS on the views of block_closure, routed clean, balanced on the route
+     - +15.6 (OpenRCX)
+     - in clk figures
+     - +32.7 SS, +11.1 FF (OpenRCX)
+     - 0 after repair
+     - 0
+     - 4,533 (top's own)
    * - `error_unit_loop`_ (unit trial)
      - ab0a8da
      - trial placement and repair
@@ -147,5 +165,7 @@ run is the file named in the first column.
 .. _top_clock_rework: top_clock_rework.rst
 .. _block_single_route: block_single_route.rst
 .. _top_final: top_final.rst
+.. _block_closure: block_closure.rst
+.. _top_closure: top_closure.rst
 .. _error_unit_loop: error_unit_loop.rst
 .. _function_checks: function_checks.rst
