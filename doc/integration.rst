@@ -86,7 +86,7 @@ Pins
 
 Every signal pin lies on the block's edge, 0.192 um long, on M4 on the west and
 east edges and on M5 on the north and south edges. The spans below are those
-of the abstract of run ``block_single_route``. The outline is frozen, so they
+of the abstract of run ``block_closure``. The outline is frozen, so they
 move only if the pin scripts change.
 
 .. list-table::
@@ -249,7 +249,7 @@ timing models as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 registers' mean arrival is held within 10 ps of the instance pin arrival plus
 that delay, and hold is then repaired at SS and FF.
 
-.. list-table:: Insertion delay of the views of run ``block_single_route`` (ps)
+.. list-table:: Insertion delay of the views of run ``block_closure`` (ps)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -259,24 +259,25 @@ that delay, and hold is then repaired at SS and FF.
      - ``axi_clk`` min
      - ``axi_clk`` max
    * - SS
-     - 215.9
-     - 320.8
-     - 299.6
-     - 312.3
+     - 238.4
+     - 327.1
+     - 301.7
+     - 313.9
    * - TT
-     - 165.1
-     - 239.4
-     - 221.8
-     - 232.1
+     - 181.9
+     - 251.5
+     - 223.7
+     - 233.3
    * - FF
-     - 136.0
-     - 193.3
-     - 175.6
-     - 184.7
+     - 149.2
+     - 208.6
+     - 177.4
+     - 185.5
 
-The spread on ``clk`` comes from the block's clock gates, whose branches are
-balanced only where they arrive early. The block's ``clk`` registers spread
-over 103.3 ps at SS with placement parasitics (run ``block_single_route``).
+The spread on ``clk`` comes from the block's clock gates, the latest of which
+have two buffer levels of their own below the gate. The block's ``clk``
+registers spread over 84.5 ps at SS and 57.5 ps at FF on the parasitics of its
+``signoff`` run (run ``block_closure``).
 The pin capacitance at SS is 10.2 fF on ``clk`` and 2.6 fF on ``axi_clk``,
 since neither has a port buffer.
 
@@ -327,7 +328,7 @@ their chain's clock in ``func`` and 2.0 ns in ``scan_shift``.
 
 The block's own sign-off drives every input from a BUFx2_ASAP7_75t_L and
 loads every output with 4 fF. Every input that the logic reads drives one
-BUFx4_ASAP7_75t_L placed at its pin, 80 in run ``block_single_route``.
+BUFx4_ASAP7_75t_L placed at its pin, 80 in run ``block_closure``.
 The clocks have no port buffer, and the 35 AXI inputs that the register map
 leaves unread (``s_axi_awaddr[1:0]``, ``s_axi_wdata[31:2]`` and
 ``s_axi_wstrb[3:1]``) connect to nothing inside.

@@ -23,26 +23,25 @@ the plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 
 The RTL is frozen at ab0a8da. **Neither level is signed off.**
 
-Both levels were rebuilt from an empty build folder with the flow of fea8743
-(block) and 363b096 (top). The block is routed once, on a power grid whose
-via stacks are one cut wide on the M3 track grid, with tie cells and port
-buffers put in before routing. Its detailed route stops after two passes,
-and an ECO stage repairs hold on the extracted route and routes two more
-passes ([block_single_route](runs/block_single_route.rst)). Its `signoff`
-run meets setup and hold at every corner and mode, and fails on the
-unfinished route: 4,000 router violations (2,933 in signoff's count), 162
-DRC markers in the sampled windows and 184 LVS shorts. Two slew pins 2.7 ps
-over the limit and two scan outputs without a buffer stay open as well.
+Both levels were rebuilt from synthesis with the flow of c435dda (block) and
+64a6429 (top), on the outline frozen with the RTL. The block's router and its
+ECO's router now run to the end, and both end at zero violations, after the
+pin-dense AO221, AO222, OA222, OA33 and AO32 gates were barred from synthesis
+([block_closure](runs/block_closure.rst)). The block's `signoff` run passes
+every check but one: routing, DRC, LVS, electrical, slack (setup +5.4 ps,
+hold +11.7 ps) and the die-area goal all pass. Its verdict is SIGNOFF OPEN,
+because the mutants check stays at 25 of 30 with 26 needed. The five
+survivors change no port under any legal input, and the proofs that could
+settle them stop at a fixed CPU limit that `patience` does not raise (pending
+row `tool:`, [mutants](runs/mutants.rst)).
 
-The top `tpa_dual` is routed clean on the block's views, and its clock pins
-are balanced on the extracted route to within 10 ps at each instance
-([top_final](runs/top_final.rst)). Its `signoff` run fails on two nets that
-the routed balance left open, on one hold path of 4.9 ps at FF from
-`scan_in[17]`, on slew at seven pins of the AXI bus over `u_channel1`, and
-on DRC at the M4 pads of the top's own power stacks (16,105 markers in the
-sampled windows). Its `parasitics` and `clocks` checks fail only for the two
-open nets and a pending row that its clocks no longer need. Flat timing
-across both levels meets setup and misses hold by up to 38.6 ps. Every miss
+The top `tpa_dual` is routed clean on the block's views, with the block's
+single-cut power stacks and its clock wires on M6 and M7
+([top_closure](runs/top_closure.rst)). Its `signoff` run passes routing, LVS,
+parasitics and slack. Nine AXI input pins of `u_channel0` stay over the slew
+limit (worst 370.6 ps against 320 ps), where the top's own input buffers drive
+165 um of M7 over `u_channel1`. Flat timing across both levels passes setup
+and hold in all four sessions, with every loaded net annotated. Every miss
 of both levels is listed in signoff/pending.
 
 | Target | Limit | Measured | Run and commit |
@@ -51,59 +50,51 @@ of both levels is listed in signoff/pending.
 | Adaptation cycles without stalls, TAPS 12 (as built) | at most 24,000 | 13,346 | signoff bench (workload) and `make throughput`, ab0a8da (RTL) |
 | Adaptation cycles without stalls, TAPS 16 | at most 24,000 | 15,526 | `make throughput` (workload, cases from the model at TAPS 16), ab0a8da (RTL), d82d0a2 |
 | Adaptation cycles without stalls, TAPS 18 | at most 24,000 | 16,854 | `make throughput` (workload, cases from the model at TAPS 18), ab0a8da (RTL), d82d0a2 |
-| Setup at SS, 1.0 GHz, after routing | met | +9.7 ps | signoff slack, [block_single_route](runs/block_single_route.rst), fea8743 |
-| Hold at SS and FF after routing | met | +9.6 ps | signoff slack, [block_single_route](runs/block_single_route.rst), fea8743 |
-| AXI clock at SS | met | +404.2 ps (OpenRCX) | [block_single_route](runs/block_single_route.rst), fea8743 |
-| Routing | no violation | 4,000 router violations after the ECO's route, 2,933 in signoff's count (300 shorts) | signoff routing, [block_single_route](runs/block_single_route.rst), fea8743 |
-| Global route | no overflow | 0 congested gcells | [block_single_route](runs/block_single_route.rst), fea8743 |
-| Cells | planned about 50,000 | 98,244 at synthesis, TAPS 12 (planned size corrected); 107,369 routed | [first_synthesis](runs/first_synthesis.rst), [block_single_route](runs/block_single_route.rst) |
-| Outline | aspect 1:1 to 1.5:1 at 53% | 196.992 x 145.530 um core, 1.354, 52.7% at the floorplan, 56.7% routed | scripts/outline_report.tcl on the final database, fea8743 |
-| SLVT share | at most 28% | 1.37% (1,426 of 104,018 cells) | scripts/slvt_share.tcl on the final database, fea8743 |
-| Clock skew at the registers | no limit set; signoff clocks passes | 103.4 ps at SS (290.9 to 394.3 ps), 55.6 ps at FF, signoff's parasitics | scripts/clock_report.tcl on the final database, fea8743 |
+| Setup at SS, 1.0 GHz, after routing | met | +5.4 ps | signoff slack, [block_closure](runs/block_closure.rst), c435dda |
+| Hold at SS and FF after routing | met | +11.7 ps (FF) | signoff slack, [block_closure](runs/block_closure.rst), c435dda |
+| AXI clock at SS | met | +329.0 ps (OpenRCX) | [block_closure](runs/block_closure.rst), c435dda |
+| Routing | no violation | 0 router violations after the route and after the ECO; signoff routing passes | signoff routing, [block_closure](runs/block_closure.rst), c435dda |
+| Global route | no overflow | 0 congested gcells | [block_closure](runs/block_closure.rst), c435dda |
+| Cells | planned about 50,000 | 98,244 at synthesis, TAPS 12 (planned size corrected); 100,320 at synthesis without the pin-dense gates; 109,745 routed | [first_synthesis](runs/first_synthesis.rst), [block_closure](runs/block_closure.rst) |
+| Outline | aspect 1:1 to 1.5:1 at 53%, die at most 29,821 um2 | 200.448 x 148.770 um die (29,820.6 um2), core aspect 1.354, 53.2% at the floorplan, 57.4% routed | scripts/outline_report.tcl and signoff goals, c435dda |
+| SLVT share | at most 28% | 1.47% (1,565 of 106,394 cells) | scripts/slvt_share.tcl on the final database, c435dda |
+| Clock skew at the registers | about 50 ps aimed for; signoff clocks passes | 84.5 ps at SS (317.7 to 402.2 ps), 57.5 ps at FF, signoff's parasitics | scripts/clock_report.tcl on the final database, c435dda |
 | Pin edges, reserved M7 tracks, chains | as specified | pass | scripts/check_floorplan.tcl in CI on a clean checkout of a42ffa5 |
-| Scan shift through every chain | every chain flushes | pass on the final netlist (7 x 1,046 and 1 x 79 flops) | scripts/scan_flush.sh, fea8743 |
+| Scan shift through every chain | every chain flushes | pass on the final netlist (8 chains) | scripts/scan_flush.sh, c435dda |
 | Coverage | 90% lines and branches | 98.5% and 97.5% | signoff coverage, ab0a8da |
 | Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20); the five survivors change no port, and their proofs stop at a fixed CPU limit (pending row `tool:`) | [mutants](runs/mutants.rst) |
-| Static IR drop | 1.0% per rail in the block, 2.0% in the top, 3% summed | block 0.77% (VDD) and 0.66% (VSS); top 0.25% and 1.92%; summed 1.02% and 2.58% | signoff ir at both levels, scripts/ir_drop_sum.py, fea8743 and 363b096 |
-| DRC, LVS | clean | fail: 162 DRC markers on M4 to V5 in 63 sampled windows, 184 LVS shorts, from the unfinished route | signoff drc and lvs, fea8743 |
+| Static IR drop | 1.0% per rail in the block, 2.0% in the top, 3% summed | block 0.77% (VDD) and 0.66% (VSS); top 0.25% and 1.92%; summed 1.02% and 2.58% | signoff ir at both levels, scripts/ir_drop_sum.py, c435dda and 64a6429 |
+| DRC, LVS | clean | pass (no marker in the judged rules of the sampled windows; LVS traced clean) | signoff drc and lvs, [block_closure](runs/block_closure.rst), c435dda |
 | Antennas | clean | not applicable: the kit has no antenna rules | signoff antenna |
-| Top `tpa_dual`: setup and hold after routing | met | setup +30.4 ps; hold -4.9 ps at FF, `scan_in[17]` into the top's chain 17 | signoff slack on the top, [top_final](runs/top_final.rst), 363b096 |
-| Top routing | no violation | 0 router violations; 2 nets of the routed balance open | signoff routing on the top, [top_final](runs/top_final.rst), 363b096 |
-| Top clock pins, skew between an instance's `clk` and `axi_clk` | at most 25 ps | 9.4 and -7.7 ps at SS, 6.9 and -2.1 ps at FF | scripts/clock_report.tcl with `DESIGN=tpa_dual` and signoff's parasitics, 363b096 |
-| Flat timing across both levels | met | setup met (+9.7 ps at SS); hold -22.4 ps (func, SS), -29.7 ps (func, FF), -38.6 ps (shift, SS), -28.2 ps (shift, FF) | scripts/flat_timing.sh on signoff's netlists and parasitics, [top_final](runs/top_final.rst) |
+| Top `tpa_dual`: setup and hold after routing | met | signoff slack passes; +15.6 ps setup, +11.1 ps hold at FF (OpenRCX) | signoff slack on the top, [top_closure](runs/top_closure.rst), 64a6429 |
+| Top routing | no violation | 0 router violations, every net routed; signoff routing and LVS pass | signoff routing on the top, [top_closure](runs/top_closure.rst), 64a6429 |
+| Top clock pins, skew between an instance's `clk` and `axi_clk` | at most 25 ps | 11.2 and -5.4 ps at SS, 7.9 and -8.4 ps at FF | scripts/clock_report.tcl with `DESIGN=tpa_dual` and signoff's parasitics, 64a6429 |
+| Flat timing across both levels | met | pass: setup +5.4 ps, hold +24.6 ps at SS and +10.6 ps at FF in func and shift, every loaded net annotated | scripts/flat_timing.sh on signoff's netlists and the joined SPEF, [top_closure](runs/top_closure.rst) |
 
 ## Open items
 
-- The block's route is not clean. Two passes leave about 3,400 violations,
-  most of them M2 end-of-line keep-outs, and the ECO's reroute adds some
-  back. A route run to the end on the single-cut grid has not been tried.
-  The stacks' M4 pads still stand 6 nm off the M4 track grid.
-- The block's router and the ECO's router pass over the whole block however
-  few nets changed, about 20 minutes a pass on twelve threads.
-- The top's routed balance put its delay buffers in before the incremental
-  global route started, so two new nets got no guide and stayed open. The
-  flow now starts the incremental route first. A four-thread trial with that
-  fix routed every net, but the top's final database has not been rebuilt
-  with it.
-- The top's own power stacks are as wide as the strap, and their M4 pads
-  break M4.W.3 by the thousand in the top's DRC. The block's single-cut stacks
-  in the top cut those markers by 85% in a trial, but made `u_channel1`'s
-  `clk` pin 213 ps later, for a cause not yet traced
-  ([top_final](runs/top_final.rst)). The markers left lie inside the block
-  beside the stores' M4 supply pins, where the block's own sampled DRC did
-  not look.
-- Flat timing misses hold by 22 to 39 ps where the top's sign-off on the
-  block's views passes: between the block's `s_axi_rdata` registers and the
-  top's AXI slices, and on the clk-to-axi_clk paths inside an instance. Its
-  counts of drivers without parasitics are mostly the tree builder's dummy
-  loads, whose outputs drive no net, and nets that cross an instance's edge,
-  where each level's SPEF covers its own side.
-- The block buffers its inputs at the ports but not its outputs, and the
-  last flops of chains 5 and 7 drive their scan outputs and logic together.
-- The clock gates' branches are balanced only where they arrive early, which
-  sets a register skew of about 103 ps at SS.
-- One mutant short of the 85% bar over all modules: the five survivors cannot
-  be reached by any legal input (signoff/pending gives each reason).
+- The block's mutants check stays at 25 of 30 with 26 needed. The five
+  survivors change no port under any legal input, and the proofs that could
+  settle them stop at a fixed CPU limit that `patience` does not raise
+  ([mutants](runs/mutants.rst)).
+- Nine AXI input pins of `u_channel0` in the top are over the slew limit,
+  worst 370.6 ps. The top's placement-stage buffers on those inputs drive
+  about 165 um of M7 over `u_channel1`, and the top repairs slew only on its
+  global route's estimate. Sizing them for the span, or repairing slew on
+  the top's extracted route, is the next step.
+- The top's DRC finds 2,285 M4.W.3 markers inside `u_channel0` near its west
+  edge, over the block's bank SRAMs, where the block's own sampled DRC did
+  not look. Their cause is not yet traced. The top's own rows are clean of the
+  16,000 markers that its strap-wide stacks gave.
+- The register skew is 84.5 ps at SS, against about 50 ps aimed for. The
+  latest groups are clock gates with two buffer levels of their own, which
+  the balance could not pull up the tree within 40 um.
+- The block's ECO router passes over the whole block however few nets
+  changed, 28 minutes on twelve threads from a clean route.
+- `make signoff` from an empty build folder has not been run in one piece;
+  both levels were rebuilt stage by stage from committed files in one
+  session ([block_closure](runs/block_closure.rst),
+  [top_closure](runs/top_closure.rst)).
 
 ## Building and testing
 
