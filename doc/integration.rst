@@ -158,15 +158,15 @@ belongs to your 2.0%.
    * - VDD
      - 0.768
      - 0.247
-     - 1.015
+     - 1.016
    * - VSS
-     - 0.661
-     - 1.921
-     - 2.582
+     - 0.660
+     - 1.924
+     - 2.584
 
 The block's figures come from the ``signoff`` run on the database of run
-``block_single_route``, the top's from the run on the database of run
-``top_final``, and the sums from ``scripts/ir_drop_sum.py`` over both. The
+``block_closure``, the top's from the run on the database of run
+``top_closure``, and the sums from ``scripts/ir_drop_sum.py`` over both. The
 IR analysis takes the specification's estimates of 3 mW for each 256x64 SRAM
 and 2 mW for each 256x32 SRAM, so these drops are estimates. The sum leaves
 0.4% of margin on VSS, so a top with fewer or farther bumps has little room
@@ -179,8 +179,8 @@ M7 runs vertically on a pitch of 0.064 um. Every third M7 track over the
 block, counted from the block's origin (x = 0, 0.192, 0.384 um and so on), is
 yours. The block has 1,044 of them (run ``placement_taps12``), and its flow
 keeps its own wires and vias clear of them. The check of the abstract in run
-``block_single_route`` found no block wire or via within a spacing of a
-reserved track. Ten router patches on M7 were counted but not checked.
+``block_closure`` found all 1,044 reserved tracks open and the other 2,088
+tracks obstructed.
 
 The abstract obstructs M1 to M6 over the whole outline and covers each of the
 block's own M7 tracks with a rectangle one wire wide over the full height. On
@@ -223,7 +223,7 @@ two domains inside the block see it whole.
 ``tpa_dual`` drives each instance pin from a BUFx12 of its own at the port,
 and balances the pins with BUFx4 delay buffers on the extracted route in its
 detailed-route stage. Measured on its final database with the parasitics of
-its ``signoff`` run (run ``top_final``):
+its ``signoff`` run (run ``top_closure``):
 
 .. list-table:: Skew from ``clk`` to ``axi_clk`` at the instance pins (ps)
    :header-rows: 1
@@ -233,11 +233,11 @@ its ``signoff`` run (run ``top_final``):
      - SS
      - FF
    * - ``u_channel0``
-     - 9.4
-     - 6.9
+     - 11.2
+     - 7.9
    * - ``u_channel1``
-     - -7.7
-     - -2.1
+     - -5.4
+     - -8.4
 
 A balance on the global route's estimate does not hold. In run
 ``top_clock_rework`` the pins moved by up to 40 ps between the global route and
@@ -335,13 +335,12 @@ leaves unread (``s_axi_awaddr[1:0]``, ``s_axi_wdata[31:2]`` and
 
 Every output is driven by one BUFx8_ASAP7_75t_L at its pin and by nothing
 else. The buffer is sized for about 165 um of M7, the length of the AXI bus of
-``u_channel0`` over ``u_channel1``. Without it, that bus left 7 pins over the
-320 ps slew limit at SS in the ``signoff`` run on the database of run
-``top_final``. The wire from ``u_channel0``'s own driver of
-``s_axi_bresp[0]`` reached 396.5 ps, and in the other direction ``place599``,
-a BUFx3 of the top driving ``s_axi_wdata[19]`` down to ``u_channel0``, reached
-401.8 ps. Drive a route over a neighbouring instance from a strong buffer
-outside its outline, since no repeater can stand over it.
+``u_channel0`` over ``u_channel1``. With it, no output of the block is over
+the slew limit in run ``top_closure``. The top's own buffers on the inputs of
+that bus still are: ``place505``, a BUFx3 driving ``s_axi_wdata[28]`` down to
+``u_channel0``, reached 370.6 ps against 320 ps, and eight more pins 323 to
+354 ps. Drive a route over a neighbouring instance from a strong buffer
+outside its outline, such as a BUFx8, since no repeater can stand over it.
 
 Resets
 ======
@@ -468,9 +467,10 @@ Timing across both levels
 The top's sign-off on the block's timing models passes paths that fail when
 both levels are timed flat, because a model counts the block's internal paths
 only through its arcs. ``scripts/flat_timing.sh`` reads both levels' netlists
-and sign-off parasitics and times them as one design. On the databases of runs
-``block_single_route`` and ``top_final`` it meets setup and misses hold (run
-``top_final``):
+and sign-off parasitics and times them as one design, with both SPEFs joined
+at the instance pins so that every loaded net is annotated. On the databases
+of runs ``block_closure`` and ``top_closure`` it passes setup and hold in
+every session (run ``top_closure``):
 
 .. list-table:: Flat hold WNS (ps)
    :header-rows: 1
@@ -480,13 +480,12 @@ and sign-off parasitics and times them as one design. On the databases of runs
      - SS
      - FF
    * - ``func``
-     - -22.4
-     - -29.7
+     - +24.6
+     - +10.6
    * - ``scan_shift``
-     - -38.6
-     - -28.2
+     - +24.6
+     - +10.6
 
-The misses lie between ``u_channel1``'s ``s_axi_rdata`` registers and the
-top's AXI slices, and between ``clk`` and ``axi_clk`` registers inside an
-instance, where the flat path sees the ``axi_clk`` leaf 121 ps after the
-``clk`` leaf. Run flat timing on your own top before you sign it off.
+The block repairs hold between ``clk`` and ``axi_clk`` against 66 ps and
+48 ps, which covers the derates on your two unshared clock trees and the
+25 ps pin allowance (*Parana-TPA specification*, section Clocks). Run flat timing on your own top before you sign it off.
