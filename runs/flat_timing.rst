@@ -541,3 +541,34 @@ What remains open
 * The delays of ``scan_en`` are the flat run's own choice. Neither level's SDC
   gives it a budget, because both hold it constant in shift.
 * TT was not run, and neither level's ``signoff`` was run again.
+
+On the rebuilt levels
+---------------------
+
+On the databases of `block_closure <block_closure.rst>`_ and
+`top_closure <top_closure.rst>`_, whose block repairs hold between ``clk``
+and ``axi_clk`` against 66 ps and 48 ps, scripts/flat_timing.sh passes every
+session, with no unannotated loaded net and no unconstrained endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func SS
+     - +5.4
+     - +24.6
+   * - func FF
+     - +248.7
+     - +10.6
+   * - shift SS
+     - +4,207.4
+     - +24.6
+   * - shift FF
+     - +4,509.5
+     - +10.6
+
+::
+
+   FLAT TIMING PASS

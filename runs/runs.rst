@@ -153,6 +153,24 @@ run is the file named in the first column.
      - n/a
      - n/a
      - n/a
+   * - `mutants`_
+     - ab0a8da
+     - RTL mutants with patience 1, 10 and 100
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `flat_timing`_ (both levels)
+     - ab0a8da
+     - flat timing of block_closure and top_closure on the joined SPEF
+     - setup +5.4 at SS
+     - in clk figures
+     - +24.6 SS, +10.6 FF in func and shift
+     - n/a
+     - n/a
+     - n/a
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement_taps16: placement_taps16.rst
@@ -167,5 +185,7 @@ run is the file named in the first column.
 .. _top_final: top_final.rst
 .. _block_closure: block_closure.rst
 .. _top_closure: top_closure.rst
+.. _mutants: mutants.rst
+.. _flat_timing: flat_timing.rst
 .. _error_unit_loop: error_unit_loop.rst
 .. _function_checks: function_checks.rst
