@@ -395,7 +395,7 @@ top's registers, but a different one, about 14 ps early.
 (``MODE_CORNER.read.sdc``) and sets every port delay that has a reference pin
 again, with the SDC's own values, against the top's register nearest the mean
 of the top's registers alone. The result is written to
-``MODE_CORNER.timed.sdc``. The committed SDCs and the sign-off helper are not
+``MODE_CORNER.timed.sdc``. The committed SDCs and the sign-off tool's SDC procedures are not
 changed. The registers chosen are those of the top's own sign-off at both
 corners and in both modes (``_4491_`` at SS and ``_4498_`` at FF on ``clk``,
 ``_4250_`` on ``axi_clk``)::
