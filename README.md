@@ -122,7 +122,8 @@ neither the repair buffers nor the placed slack of the flow, and the figures in
 supply checks, the floorplan and scan check and the early sign-off read it as
 they read the flow's placement before. You get the timing-driven placement
 from `make place` and `make signoff`. A clean checkout took 611 s on six cores
-of a loaded machine, against 2,513 s before, at 1cd3095.
+of a loaded machine, against 2,513 s before, at 1cd3095, and 396 s with
+`.ci/run` on all fifteen cores at d1ca707.
 
 Other targets:
 
