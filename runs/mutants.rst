@@ -163,7 +163,7 @@ configuration that includes signoff/tpa.toml and adds ``patience = 10``::
 
 Both runs drew the same 30 mutants and left the same five survivors (0, 6, 12,
 21 and 26), 25 of 30 caught, 17 of 20 in control logic. In both, the proof
-commands of mutants/proofs/*.log.cmd hold ``prlimit --cpu=20`` (51 commands)
+commands of ``mutants/proofs/*.log.cmd`` hold ``prlimit --cpu=20`` (51 commands)
 and ``prlimit --cpu=19`` (10), so ``patience`` still leaves the proofs' CPU
 limit unchanged, and the proofs' logs of survivors 0, 6 and 12 are empty.
 The tool's line of the first run::
@@ -191,3 +191,30 @@ and 26 over all modules; 93, 96 and 97 in control logic), 25 of 30 and 17 of
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
 
 The pending row keeps its ``tool:`` reason.
+
+Retry on signoff 1.6d with the stock settings
+---------------------------------------------
+
+The tool's notes ask once more for every ``tool:`` row to be tried. The
+mutants check ran alone in the working copy at 3d3969b::
+
+   signoff run signoff/tpa.toml --only mutants --out build/signoff/mut_try
+
+It drew the same mutants and left the same survivors, 25 of 30 and 17 of 20
+caught, with ``prlimit --cpu=20`` (51) and ``prlimit --cpu=19`` (10) in the
+proof commands::
+
+   OPEN  mutants      1 of 2 items passed, 210 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+Survivor 12 then had its first test attempt, a search of the model for a
+sector whose passing solve 1 overflows (`survivor12_search`_). None of
+337,057 sectors came within 100 octaves of 2^128, so no case was added.
+
+The pending row now separates the two parts. ``tool:`` names only what the
+command does, the CPU limit that ``patience`` does not raise, at which the
+proofs of survivors 0, 6, 12 and 26 stop. The rest of the row gives each
+survivor's own argument, and for survivor 21 that its proofs end in frame 0
+on the clock-gate cell, so no time limit would settle it.
+
+.. _survivor12_search: survivor12_search.rst

@@ -209,6 +209,16 @@ run is the file named in the first column.
      - DRC and LVS pass; OPEN (levels)
      - 4,425 top cells, 587.09 um2; wire 40,683 um
 
+   * - `survivor12_search`_ (model)
+     - ab0a8da
+     - search of the model for a passing solve 1 that overflows, 337,057 sectors
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 .. _first_synthesis: first_synthesis.rst
 .. _placement_taps16: placement_taps16.rst
 .. _placement_taps12: placement_taps12.rst
@@ -230,3 +240,4 @@ run is the file named in the first column.
 .. _clean_signoff: clean_signoff.rst
 .. _view_derates: view_derates.rst
 .. _top_axi_routes: top_axi_routes.rst
+.. _survivor12_search: survivor12_search.rst
