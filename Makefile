@@ -88,9 +88,10 @@ OWN_LOG := build/own_checks
 OWN_OPENROAD := openroad -no_init -threads 2 -exit
 
 SIGNOFF_STEPS := block-gds block-views top-gds signoff-block signoff-top own-checks
-OWN_CHECKS := slvt-share outline clock-block-slow clock-block-fast clock-top-slow clock-top-fast ir-drop-sum
+OWN_CHECKS := slvt-share outline clock-block-slow clock-block-fast clock-top-slow clock-top-fast ir-drop-sum \
+  scan-flush xcheck flat-timing view-arcs
 
-.PHONY: signoff own-checks $(SIGNOFF_STEPS) $(OWN_CHECKS)
+.PHONY: signoff own-checks scan-flush flat-timing view-arcs $(SIGNOFF_STEPS) $(OWN_CHECKS)
 
 # Rebuild every level to GDS, then run signoff and the own checks
 # Every step runs even when an earlier one fails, so that one run lists all misses,
@@ -155,7 +156,7 @@ clock-block-slow clock-block-fast: clock-block-%:
 	  $(OWN_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(OWN_LOG)/clock_block_$*.log
 
 clock-top-slow clock-top-fast: clock-top-%:
-	DESIGN=tpa_dual ODB=$(TOP_ODB) CORNER=$* BLOCK_LIB=$(BLOCK_VIEWS)/tpa_$*.lib \
+	DESIGN=tpa_dual ODB=$(TOP_ODB) CORNER=$* BLOCK_LIB=$(BLOCK_VIEWS)/tpa_$*_$(if $(filter slow,$*),setup,hold).lib \
 	  $(if $(wildcard build/signoff/tpa_dual/parasitics/$(call corner_name,$*).spef),\
 	  SPEF=build/signoff/tpa_dual/parasitics/$(call corner_name,$*).spef) \
 	  $(OWN_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(OWN_LOG)/clock_top_$*.log
@@ -164,6 +165,19 @@ clock-top-slow clock-top-fast: clock-top-%:
 ir-drop-sum:
 	python3 scripts/ir_drop_sum.py build/signoff/tpa/report.json build/signoff/tpa_dual/report.json \
 	  2>&1 | tee $(OWN_LOG)/ir_drop_sum.log
+
+# Shift a pattern through every scan chain of the block's final netlist
+scan-flush:
+	scripts/scan_flush.sh 2>&1 | tee $(OWN_LOG)/scan_flush.log
+
+# Time both levels flat, in both modes at SS and FF
+# The joined parasitics that this writes are read by view-arcs.
+flat-timing:
+	scripts/flat_timing.sh 2>&1 | tee $(OWN_LOG)/flat_timing.log
+
+# Compare the block's views with flat timing at the instances' edges
+view-arcs:
+	scripts/view_arcs.sh 2>&1 | tee $(OWN_LOG)/view_arcs.log
 
 # Hand-off views of both levels
 include flow/handoff.mk

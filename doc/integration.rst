@@ -34,31 +34,115 @@ The target stops on any missing input.
        M7 tracks open
    * - ``tpa.v``
      - Final netlist without physical cells
-   * - ``tpa_slow.lib``, ``tpa_typical.lib``, ``tpa_fast.lib``
-     - Timing models at SS, TT and FF, each written in a session with only
-       that corner loaded
+   * - ``tpa_slow_setup.lib``, ``tpa_slow_hold.lib``
+     - Setup and hold views at SS
+   * - ``tpa_typical_setup.lib``, ``tpa_typical_hold.lib``
+     - Setup and hold views at TT
+   * - ``tpa_fast_setup.lib``, ``tpa_fast_hold.lib``
+     - Setup and hold views at FF
    * - ``tpa_SS.spef``, ``tpa_TT.spef``, ``tpa_FF.spef``
      - Parasitics that ``signoff`` extracted from the final database
    * - ``tpa_func.sdc``, ``tpa_scan_shift.sdc``
-     - Constraints of the two modes
+     - Constraints of the two modes, with every port budget resolved
    * - ``tpa_dual.*``
      - The same views of the top, without abstract and timing models
    * - ``tpa_ir.json``, ``tpa_dual_ir.json``, ``ir_drop_sum.txt``
      - Static IR drop of each level and their sum rail by rail
 
-The timing models are written from constraints that put no driving cell on
-any port, so every arc and the insertion delay start at the block's pin. Your
-own driver counts once, in your analysis. Each setup and hold margin of a
-model carries the block's own derates (0.95 early and 1.05 late on cells and
-nets, 0.90 and 1.10 on the SRAMs): ``write_timing_model`` leaves derates out,
-so ``flow/scripts/write_liberty.tcl`` times every margin again with them and
-``flow/scripts/derate_liberty.py`` writes those values into the view. The
-delay arcs, from a clock pin to an output and the insertion delay, are left
-underated, and take your own derate as one cell. The model keeps only the
-latest path from a clock to each output edge, so your hold at the block's
-outputs reads the latest path where flat timing reads the earliest. The constraints of both modes take
-the reference of their port budgets from ``at_mean_arrival`` in the sign-off
-installation's ``sdc.tcl``, so you need that file to read them.
+Timing views
+------------
+
+Each corner has two Liberty views of the cell ``tpa``, written in one session
+with only that corner loaded. Time setup on the setup view and hold on the
+hold view. They share their check margins and insertion delays, and differ
+in the arcs from a clock pin to an output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Setup view
+     - Hold view
+   * - Setup and hold margins at the inputs
+     - worst path, the block's derates
+     - the same
+   * - Clock to output
+     - latest path, late derate
+     - earliest path, early derate
+   * - ``min_clock_tree_path``
+     - earliest register, early derate
+     - the same
+   * - ``max_clock_tree_path``
+     - latest register, late derate
+     - the same
+
+The derates are those of the block's sign-off: 0.95 early and 1.05 late on
+cells and nets, and 0.90 and 1.10 on the SRAMs. Each figure is a table over
+the slew at the block's pins, from 5 to 320 ps at a data pin and from 5 to
+160 ps at a clock pin, on the kit's own table points, so your timer reads it
+at the slew that your wiring gives. Clock-to-output arcs are also tables over
+the load. ``write_timing_model`` gives none of this itself: it sets the
+derates aside, times every pin at an ideal slew, and keeps only the latest
+path to an output. ``flow/scripts/write_liberty.tcl`` therefore times the
+model's arcs again, once as the model was timed, where every figure must
+come out equal to the model's within 0.05 ps, and once with the derates at
+every slew of the tables, and ``flow/scripts/derate_liberty.py`` writes the
+views from those figures.
+
+The setup margins of ``rst_n`` and ``axi_aresetn`` are their delay to the
+first synchronizer stage and that stage's setup time, without the clock's
+latency, because the block's constraints bound them that way (section
+Resets). Bound them at your level with ``set_max_delay -ignore_clock_latency``
+and ``set_false_path -hold``, as ``tpa_dual`` does. A clocked setup check on
+them reads the insertion delay less slack than they have.
+
+In OpenSTA and OpenROAD, read both views of a corner, so that late paths
+take the setup view and early paths the hold view::
+
+   read_liberty -corner slow -max tpa_slow_setup.lib
+   read_liberty -corner slow -min tpa_slow_hold.lib
+
+A tool that takes one view per corner, as ``signoff`` does, should read the
+setup view at SS and TT and the hold view at FF. It then times hold at SS and
+setup at FF on the paths out of the block with the other view's arcs, which
+are not pessimistic for those checks. ``scripts/view_arcs.sh`` judges both
+views against flat timing at SS and at FF.
+
+The timing views carry the block's derates, so a derate of your own on the
+instances' cell arcs counts on top of them. ``tpa_dual``'s constraints derate
+every cell by 5%, as ``signoff`` asks, which makes its clock-to-output arcs
+about 5% pessimistic. No check margin is derated that way.
+
+The first lines of each view give the underated latest insertion delay of
+each clock at an ideal pin slew, the figure that a single model carried
+before the views were split. ``tpa_dual`` balances its registers against it
+(section Clocks).
+
+Constraints
+-----------
+
+``tpa_func.sdc`` and ``tpa_scan_shift.sdc`` read without the sign-off
+installation. The committed constraints count each port budget from the
+register nearest the mean clock arrival, which ``at_mean_arrival`` in
+``sdc.tcl`` finds each time they are read. ``flow/scripts/write_handoff_sdc.tcl``
+reads each mode on the final database with the flow's own extraction at SS
+and writes it back with ``write_sdc``, so that every budget names that
+register as its ``-reference_pin``. ``flow/scripts/check_handoff_sdc.tcl`` then
+reads the written file in a fresh ``sta`` session on ``tpa.v``, and the
+hand-off stops unless it finds the same worst and total slacks, and the same
+slack at the ten worst endpoints of each check, within 0.05 ps. The top's
+``tpa_dual_func.sdc`` and ``tpa_dual_scan_shift.sdc`` are written and checked
+the same way on the top's database with the block's slow views.
+
+Clocks, uncertainties, derates, case analysis, loads, exceptions and budgets
+are those of the committed constraints. Only the reference register is fixed.
+``signoff`` reads the committed constraints again on its own extraction at
+each corner, and may pick another register there. A budget then differs by
+the difference between the two registers' clock arrivals. On the block's
+global-route database, the registers chosen at SS stood 1.2 ps (``clk``) and
+0.2 ps (``axi_clk``) before the mean of their registers at FF (run
+``view_setup_hold``).
 
 Placement
 =========
@@ -211,19 +295,35 @@ Two points from ``tpa_dual`` apply to any top:
   strips 2 nm narrower than a wire left none (runs ``top_layout`` and
   ``top_clock_rework``).
 
-``tpa_dual`` routes the AXI bus of ``u_channel0`` to its AXI slices in the
-north margin, over ``u_channel1`` on the reserved tracks, about 165 um of M7
-with no repeater, or round it, down the 10 um channel between the die's west
-edge and the instances and along the gap between them, on M4 to M6. Cap the
-global router's overflow rounds. The gcells at dense pins beside an instance
-stay over capacity whatever the router does, so with the default 50 rounds
-the loop never ends early, and its late rounds moved the bus off the reserved
-tracks and round the instance: 53 of 69 north-bound inputs went round, 45 of
-them over 200 um, up to 369.5 um. At eight rounds 19 of 71 go round, 10 over
-200 um, up to 227.9 um, and the top's wire fell from 48,776 um to 40,683 um
-(run ``top_axi_routes``; the per-net counts there come from a script that is
-not in the repository). The wire from the ``clk`` port to the root of the
-``clk`` register tree crosses ``u_channel0`` on the reserved tracks.
+``tpa_dual`` routes every net of the AXI bus and interrupt of ``u_channel0``
+across ``u_channel1`` on the reserved M7 tracks, one track a net, and no
+repeater stands over the instance. Each crossing is about 165 um of M7, 148.8
+um of it over the instance, between the north margin and the channel between
+the instances. The top drives each of the 69 inputs of the bus from a BUFx2
+(an INVx2 on three valid signals) beside its register slice in the north
+margin. Each output is driven by the block's own BUFx8 at its pin, which
+reaches a repeater (a BUFx3, on one net a BUFx2) in the channel's top row
+above the pin, and that repeater drives the crossing. Two outputs drive the
+crossing straight from the BUFx8. On early views of the block and the global
+route's parasitics, the worst slew on the bus was 251.0 ps at
+``u_channel0/s_axi_awaddr[13]`` at SS, against 320 ps (run
+``top_axi_reserved``). These are estimates, since the top has not yet been
+built on the block's final views. A top with a longer crossing or a weaker
+driver must size the driver on its own extraction, because no repeater can
+stand over the instance.
+
+OpenROAD's global router counts an instance's blocked M7 tracks as use, so it
+prices an empty gcell over the instance (3 of about 30 vertical tracks open)
+like a nearly full one, and its overflow rounds send the nets nearest a side
+channel round the instance: 19 of the bus's 71 inputs after eight rounds, up
+to 227.9 um (run ``top_axi_routes``). Route such a bus again on its own at
+the end of the global route, with the vertical layers closed beside the
+crossed instance, and keep any repeater that the placement puts on it out of
+the side channels (run ``top_axi_reserved``). ``tpa_dual`` stops after
+detailed routing if a net of the bus leaves the reserved tracks over
+``u_channel1`` or goes round it (``make -C flow/tpa_dual axi_routes``). The
+wire from the ``clk`` port to the root of the ``clk`` register tree crosses
+``u_channel0`` on the reserved tracks.
 
 Clocks
 ======
@@ -264,12 +364,16 @@ A balance on the global route's estimate does not hold. In run
 the extraction, and ``u_channel1``'s pins ended 59.2 ps apart.
 
 The insertion delay from each clock pin to the block's registers is in the
-timing models as ``min_clock_tree_path`` and ``max_clock_tree_path``.
-``tpa_dual`` balances its own registers against the maximum at SS. Its
-registers' mean arrival is held within 10 ps of the instance pin arrival plus
-that delay, and hold is then repaired at SS and FF.
+timing views as ``min_clock_tree_path`` and ``max_clock_tree_path``, the
+earliest register early-derated and the latest late-derated, over the slew at
+the clock pin. ``tpa_dual`` balances its own registers against the underated
+latest insertion delay at SS that the first lines of the slow setup view
+give. Its registers' mean arrival is held within 10 ps of the instance pin
+arrival plus that delay, and hold is then repaired at SS and FF. The table
+below gives the underated figures, as the single timing model of each corner
+carried them.
 
-.. list-table:: Insertion delay of the views of run ``block_closure`` (ps)
+.. list-table:: Underated insertion delay of the models of run ``block_closure`` (ps)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -515,13 +619,23 @@ The block repairs hold between ``clk`` and ``axi_clk`` against 66 ps and
 48 ps, which covers the derates on your two unshared clock trees and the
 25 ps pin allowance (*Parana-TPA specification*, section Clocks). Run flat timing on your own top before you sign it off.
 
-In the build of release 1.0 the timing models read more slack than flat
-timing at the instances' edges: up to 25 ps of hold at SS and 13.4 ps at FF,
-and a median of 25.6 ps of setup at the block's inputs at SS
-(``scripts/view_arcs.sh``, run ``clean_signoff``). The models' setup and hold
-margins now carry the block's derates, 13.2 to 28.7 ps more setup margin and
-13.6 to 24.0 ps more hold margin at SS (run ``view_derates``); the comparison
-with flat timing after that change ran but was not recorded. The clock to
-output arcs still keep only the latest path, without derates, so keep hold
-margin of up to 24.8 ps at SS and 13.3 ps at FF on the paths out of the
-block if you time the top on the views alone.
+In the build of release 1.0 the single timing model of each corner read more
+slack than flat timing at the instances' edges: up to 25 ps of hold at SS and
+13.4 ps at FF, and a median of 25.6 ps of setup at the block's inputs at SS
+(run ``clean_signoff``). ``scripts/view_arcs.sh`` now judges the views. It
+times the top in mode ``func`` at SS and FF flat and on each view, compares
+setup on the setup views and hold on the hold views with flat timing net by
+net at the instances' edges, and fails when any net reads more than 1 ps more
+slack on the views, or is timed flat and not on the views.
+``scripts/view_arcs.sh --single DIR`` runs the same comparison on one model a
+corner, as the views were before the split.
+
+The comparison on a routed ``tpa_dual`` with the split views has not been run
+yet. On a wrapper of flip-flops round one instance of the block (run
+``view_setup_hold``), the split views read less slack than flat timing on hold
+at the inputs and on both checks at the outputs, but up to 3.5 ps more setup
+slack at SS and 2.3 ps at FF at the block's inputs. The lumped capacitance of
+the ``clk`` pin makes your driver of that pin slower on the views than on the
+distributed wire of flat timing, and the capture clock later. Until that is
+fixed, keep 3.5 ps of setup margin on the paths into the block if you time the
+top on the views alone.

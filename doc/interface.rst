@@ -584,15 +584,16 @@ The block is handed over as the views that ``make -C flow views`` writes into
      - Abstract with power pins on M8. M1 to M6 are obstructed, and on M7
        every track but the reserved ones (every third, counted from the
        block's origin) is covered, so that your buses can use those tracks.
-   * - ``tpa_slow.lib``, ``tpa_typical.lib``, ``tpa_fast.lib``
-     - Timing models at SS, TT and FF, each written in a session with only
-       that corner loaded, from constraints with no driving cell on any port
+   * - ``tpa_slow_setup.lib``, ``tpa_slow_hold.lib`` and the same at TT and FF
+     - Setup and hold views at SS, TT and FF, each corner written in a session
+       with only that corner loaded, from constraints with no driving cell on
+       any port. Time setup on the setup view and hold on the hold view
    * - ``tpa.v``
      - Final netlist without physical cells
    * - ``tpa.spef``
      - Parasitics of the routed block (OpenRCX)
    * - ``tpa_func.sdc``, ``tpa_scan_shift.sdc``
-     - Constraints of both modes
+     - Constraints of both modes, with every port budget resolved
 
 You must place each instance at an x that is a multiple of 0.192 um, so that
 the reserved M7 tracks line up with yours. ``clk`` and ``axi_clk`` must reach

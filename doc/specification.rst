@@ -1337,9 +1337,13 @@ detailed router.
 
 The AXI pins of ``u_channel0`` lie on its north edge and face the channel,
 while its AXI slices stand in the north margin of the die. Its AXI bus
-therefore runs north, in part across ``u_channel1`` on the reserved M7 tracks,
-about 165 um, and in part round it through the channel at the die's west edge,
-200 to 370 um. After global routing, setup and hold are repaired with the
+therefore runs north across ``u_channel1``, every net on one reserved M7
+track, about 165 um. The global route routes the bus again on its own at the
+end of its stage, with the vertical layers closed beside ``u_channel1``, and
+the placement keeps the bus's repeaters in the channel between the instances,
+so that no net goes round the instance through a side channel. A check after
+detailed routing stops the flow if a net of the bus leaves the reserved
+tracks over ``u_channel1`` or goes round it. After global routing, setup and hold are repaired with the
 routes' parasitics and the changed nets are routed again. The channel's
 extracted capacitance comes out up to 1.4 times the global route's estimate,
 so after detailed routing each driver with a pin over the slew limit less 5%

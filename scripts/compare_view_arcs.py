@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
-"""Compare the slack through each net at an instance's edge on the block's timing
-views against flat timing, as written by scripts/view_arcs.tcl.
+"""Judge the block's timing views against flat timing, net by net at an instance's
+edge, as scripts/view_arcs.tcl writes the slacks.
 
-Usage: compare_view_arcs.py VIEWS_FILE FLAT_FILE LABEL
-A positive difference means that the views read more slack than flat timing,
-which would hide a miss at the top. Fails (exit 1) on a file that is missing,
-an unparsed line, or nets that one side has and the other lacks.
+Usage: compare_view_arcs.py [--tolerance PS] SETUP_VIEWS HOLD_VIEWS FLAT CORNER
+Setup slack is read from the session on the setup views, hold slack from the
+session on the hold views, both from the flat session. A positive difference is
+slack that the views show and flat timing does not. The comparison fails (exit 1)
+when any net's difference exceeds the tolerance, when a net is timed flat but not
+on the views, on a missing file, an unparsed line, or nets that one side has and
+another lacks.
 """
+import argparse
 import statistics
 import sys
 
@@ -15,14 +19,26 @@ import sys
 CLOCK_PINS = {"clk", "axi_clk"}
 
 
+def fail(message):
+    print(f"view_arcs: FAIL {message}")
+    sys.exit(1)
+
+
 def read(path):
     rows = {}
-    with open(path) as handle:
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    with handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
             if len(fields) != 6:
-                sys.exit(f"view_arcs: FAIL {path}:{number}: unparsed line")
+                fail(f"{path}:{number}: unparsed line")
             inst, port, pin, direction, setup, hold = fields
+            if direction not in ("input", "output"):
+                fail(f"{path}:{number}: unparsed direction")
+
             def value(text):
                 if text == "INF":
                     return None
@@ -30,40 +46,66 @@ def read(path):
             try:
                 rows[(inst, port)] = (pin, direction, value(setup), value(hold))
             except ValueError:
-                sys.exit(f"view_arcs: FAIL {path}:{number}: unparsed slack")
+                fail(f"{path}:{number}: unparsed slack")
     if not rows:
-        sys.exit(f"view_arcs: FAIL {path} holds no net")
+        fail(f"{path} holds no net")
     return rows
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: compare_view_arcs.py VIEWS_FILE FLAT_FILE LABEL")
-    views, flat, label = read(sys.argv[1]), read(sys.argv[2]), sys.argv[3]
-    if set(views) != set(flat):
-        sys.exit(f"view_arcs: FAIL {label}: {len(set(views) ^ set(flat))} nets on one side only")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("setup_views")
+    parser.add_argument("hold_views")
+    parser.add_argument("flat")
+    parser.add_argument("corner")
+    options = parser.parse_args()
+    sides = {"setup": read(options.setup_views), "hold": read(options.hold_views)}
+    flat = read(options.flat)
+    corner = options.corner
+    for check, views in sides.items():
+        if set(views) != set(flat):
+            fail(f"{corner} {check}: {len(set(views) ^ set(flat))} nets on one side only")
+
+    # The top's driver of a block input has direction output, the top's load of a block output input.
+    optimistic = 0
     for check, index in (("setup", 2), ("hold", 3)):
-        for direction, role in (("output", "block inputs"), ("input", "block outputs")):
+        views = sides[check]
+        for direction, side in (("output", "input"), ("input", "output")):
             diffs = []
-            for key, row in views.items():
+            for key, row in sorted(views.items()):
                 if row[1] != direction or key[1] in CLOCK_PINS:
                     continue
-                a, b = row[index], flat[key][index]
-                if a is None and b is None:
+                view_slack, flat_slack = row[index], flat[key][index]
+                name = key[0] + "/" + key[1]
+                if view_slack is None and flat_slack is None:
                     continue
-                if a is None or b is None:
-                    print(f"view_arcs: {label} {check} {role}: {key[1]} timed on one side only "
-                          f"(views {a}, flat {b})")
+                if view_slack is None:
+                    print(f"view_arcs: {corner} {check} {side} {name}: untimed on the views, "
+                          f"flat {flat_slack:.1f} ps")
+                    optimistic += 1
                     continue
-                diffs.append((a - b, key[0] + "/" + key[1], a, b))
+                if flat_slack is None:
+                    print(f"view_arcs: {corner} {check} {side} {name}: timed on the views only "
+                          f"({view_slack:.1f} ps)")
+                    continue
+                diffs.append((view_slack - flat_slack, name, view_slack, flat_slack))
             if not diffs:
-                print(f"view_arcs: {label} {check} {role}: no timed net")
-                continue
+                fail(f"{corner} {check} {side}: no net timed on both sides")
             values = [d[0] for d in diffs]
             worst = max(diffs)
-            print(f"view_arcs: {label} {check} {role}: {len(diffs)} nets, views minus flat "
+            over = [d for d in diffs if d[0] > options.tolerance]
+            optimistic += len(over)
+            print(f"view_arcs: {corner} {check} {side}: {len(diffs)} nets, views minus flat "
                   f"median {statistics.median(values):+.1f} ps, min {min(values):+.1f}, "
-                  f"max {worst[0]:+.1f} ps at {worst[1]} (views {worst[2]:.1f}, flat {worst[3]:.1f})")
+                  f"worst {worst[0]:+.1f} ps at {worst[1]} (views {worst[2]:.1f}, flat {worst[3]:.1f}), "
+                  f"{len(over)} over {options.tolerance:g} ps")
+            for diff, name, view_slack, flat_slack in sorted(over, reverse=True)[:5]:
+                print(f"view_arcs:   optimistic {diff:+.1f} ps at {name} (views {view_slack:.1f}, "
+                      f"flat {flat_slack:.1f})")
+    if optimistic:
+        fail(f"{corner}: {optimistic} nets where the views are optimistic by over {options.tolerance:g} ps")
+    print(f"view_arcs: {corner} no net optimistic by over {options.tolerance:g} ps")
 
 
 if __name__ == "__main__":

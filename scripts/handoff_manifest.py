@@ -13,6 +13,9 @@ import sys
 
 CORNERS = ("SS", "TT", "FF")
 LIBERTY_CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
+LIBERTY_VIEWS = ("setup", "hold")
+# The view of each corner that the top's signoff configuration reads
+SIGNOFF_VIEWS = {"slow": "setup", "typical": "setup", "fast": "hold"}
 MODES = ("func", "scan_shift")
 FULL_VERDICTS = ("PASS", "OPEN", "FAIL")
 IR_SUM = re.compile(r"^ir_drop_sum: (VDD|VSS) block ([0-9.]+)% \+ top ([0-9.]+)% = ([0-9.]+)% "
@@ -55,8 +58,8 @@ class Levels:
     def signoff_inputs(self, level):
         if level == "block":
             return [f"{self.block_run}/final.odb", f"{self.block_run}/final.gds"]
-        views = [f"{self.block_views}/{name}" for name in
-                 ("tpa.lef", "tpa.gds", "tpa_slow.lib", "tpa_typical.lib", "tpa_fast.lib")]
+        views = [f"{self.block_views}/{name}" for name in ("tpa.lef", "tpa.gds")]
+        views += [f"{self.block_views}/tpa_{corner}_{view}.lib" for corner, view in SIGNOFF_VIEWS.items()]
         return [f"{self.top_run}/final.odb", f"{self.top_run}/final.gds"] + views
 
 
@@ -128,15 +131,18 @@ def view_table(levels, verdicts):
         ("tpa.v", f"{views}/tpa.v", f"block finish stage, {block}/final.v of {block}/final.odb"),
     ]
     for corner, process in LIBERTY_CORNERS:
-        table.append((f"tpa_{corner}.lib", f"{views}/tpa_{corner}.lib",
-                      f"block views at {process} alone, flow/scripts/write_liberty.tcl on {block}/final.odb "
-                      f"and {views}/tpa.spef with flow/constraints/tpa_views.sdc, check margins derated "
-                      f"by flow/scripts/derate_liberty.py"))
+        for view in LIBERTY_VIEWS:
+            table.append((f"tpa_{corner}_{view}.lib", f"{views}/tpa_{corner}_{view}.lib",
+                          f"block {view} view at {process} alone, flow/scripts/write_liberty.tcl on "
+                          f"{block}/final.odb and {views}/tpa.spef with flow/constraints/tpa_views.sdc, "
+                          f"written by flow/scripts/derate_liberty.py"))
     for corner in CORNERS:
         table.append((f"tpa_{corner}.spef", f"{block_signoff}/parasitics/{corner}.spef",
                       f"signoff run {block_signoff} (verdict {verdicts['block']}) on {block}/final.odb"))
     for mode in MODES:
-        table.append((f"tpa_{mode}.sdc", f"{views}/tpa_{mode}.sdc", f"flow/constraints/tpa_{mode}.sdc"))
+        table.append((f"tpa_{mode}.sdc", f"{views}/tpa_{mode}.sdc",
+                      f"flow/constraints/tpa_{mode}.sdc resolved on {block}/final.odb at SS by "
+                      f"flow/scripts/write_handoff_sdc.tcl"))
     table += [
         ("tpa_dual.gds", f"{top}/final.gds",
          f"top gds stage, streamed from {top}/final.def with {views}/tpa.gds merged"),
@@ -146,8 +152,9 @@ def view_table(levels, verdicts):
         table.append((f"tpa_dual_{corner}.spef", f"{top_signoff}/parasitics/{corner}.spef",
                       f"signoff run {top_signoff} (verdict {verdicts['top']}) on {top}/final.odb"))
     for mode in MODES:
-        table.append((f"tpa_dual_{mode}.sdc", f"flow/constraints/tpa_dual_{mode}.sdc",
-                      f"flow/constraints/tpa_dual_{mode}.sdc"))
+        table.append((f"tpa_dual_{mode}.sdc", f"{top}/views/tpa_dual_{mode}.sdc",
+                      f"flow/constraints/tpa_dual_{mode}.sdc resolved on {top}/final.odb at SS by "
+                      f"flow/scripts/write_handoff_sdc.tcl"))
     return table
 
 
@@ -229,10 +236,17 @@ def collect(levels, out):
     block, views, top = levels.block_run, levels.block_views, levels.top_run
     stamps = [(f"{block}/views_lef.sum", lef, [f"{block}/final.odb"])]
     for corner, _ in LIBERTY_CORNERS:
-        stamps.append((f"{block}/views_liberty.sum", f"{views}/tpa_{corner}.lib",
-                       [f"{block}/final.odb", levels.views_sdc]))
+        for view in LIBERTY_VIEWS:
+            stamps.append((f"{block}/views_liberty.sum", f"{views}/tpa_{corner}_{view}.lib",
+                           [f"{block}/final.odb", levels.views_sdc]))
+    for mode in MODES:
+        stamps.append((f"{block}/views_sdc.sum", f"{views}/tpa_{mode}.sdc",
+                       [f"{block}/final.odb", f"flow/constraints/tpa_{mode}.sdc"]))
+        stamps.append((f"{top}/handoff_sdc.sum", f"{top}/views/tpa_dual_{mode}.sdc",
+                       [f"{top}/final.odb", f"flow/constraints/tpa_dual_{mode}.sdc"]))
+    top_views = [f"{views}/tpa_{corner}_{view}.lib" for corner in ("slow", "fast") for view in LIBERTY_VIEWS]
     stamps += [
-        (f"{top}/finish.sum", f"{top}/final.odb", [f"{views}/tpa.lef", f"{views}/tpa_slow.lib", f"{views}/tpa_fast.lib"]),
+        (f"{top}/finish.sum", f"{top}/final.odb", [f"{views}/tpa.lef"] + top_views),
         (f"{top}/gds.sum", f"{top}/final.gds", [f"{top}/final.def", f"{views}/tpa.gds", f"{views}/tpa.lef"]),
     ]
     problems = []

@@ -1,7 +1,8 @@
 # Slack through each net at an instance's edge, on the block's timing views or flat
 # VIEW_ARCS_SIDE is views or flat; FLAT_* as for scripts/flat_timing.tcl;
-# VIEW_ARCS_LIB is the block's Liberty view and VIEW_ARCS_TOP_SPEF the top's SPEF
-# for the views side; VIEW_ARCS_OUT is the file written.
+# VIEW_ARCS_LIB is the block's Liberty view, VIEW_ARCS_TOP_SPEF the top's SPEF and
+# VIEW_ARCS_BUDGETS the flat session's constraints for the views side;
+# VIEW_ARCS_OUT is the file written.
 set view_arcs_side $::env(VIEW_ARCS_SIDE)
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 if {$view_arcs_side eq "flat"} {
@@ -20,6 +21,22 @@ if {$view_arcs_side eq "flat"} {
   set ::clock_tree_built 1
   read_sdc $project_dir/flow/constraints/tpa_dual_$mode.sdc
   read_spef $::env(VIEW_ARCS_TOP_SPEF)
+
+  # Take the port budgets of the flat session
+  # The flat session counts each budget from the top's own register nearest their
+  # mean, where a session on the views can count the instances' clock pins among
+  # the registers and might pick another. Its budget lines are set here again, so
+  # that a port's paths are timed alike on both sides.
+  set source [open $::env(VIEW_ARCS_BUDGETS)]
+  set budgets 0
+  foreach line [split [read $source] \n] {
+    if {![regexp {^set_(input|output)_delay .*-reference_pin } $line]} continue
+    eval $line
+    incr budgets
+  }
+  close $source
+  if {$budgets == 0} { error "view_arcs: no port budget in $::env(VIEW_ARCS_BUDGETS)" }
+  puts "view_arcs: $budgets port budgets of the flat session set again"
 }
 # One leaf pin of the top on each net at an instance's edge: the top's driver of an
 # input, the first top load of an output

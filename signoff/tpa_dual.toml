@@ -57,11 +57,15 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# The block has a setup and a hold view at each corner, and signoff takes one. Setup
+# binds at SS and hold at FF, so SS and TT read the setup views and FF the hold view.
+# Hold at SS and setup at FF on the paths out of the block are judged on their own
+# views against flat timing by scripts/view_arcs.sh.
 [[macro]]
 name = "tpa"
 lef = "$views/tpa.lef"
 gds = "$views/tpa.gds"
-lib = { slow = "$views/tpa_slow.lib", typical = "$views/tpa_typical.lib", fast = "$views/tpa_fast.lib" }
+lib = { slow = "$views/tpa_slow_setup.lib", typical = "$views/tpa_typical_setup.lib", fast = "$views/tpa_fast_hold.lib" }
 
 [[mode]]
 name = "func"

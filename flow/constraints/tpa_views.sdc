@@ -12,10 +12,10 @@ set_propagated_clock [all_clocks]
 
 # On-chip variation, as in the block's sign-off constraints
 # write_timing_model sets derates aside while it builds the model (OpenSTA's
-# MakeTimingModel swaps them out of the constraints), so the model alone would
-# carry underated check margins. flow/scripts/write_liberty.tcl therefore times
-# each setup and hold arc of the model again with these derates and writes those
-# margins into the view; it fails when these lines differ from tpa_func.sdc's.
+# MakeTimingModel swaps them out of the constraints), so the model alone would be
+# underated. flow/scripts/write_liberty.tcl therefore times every arc of the model
+# again with these derates and writes those figures into the setup and hold views;
+# it fails when these lines differ from tpa_func.sdc's.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -1,20 +1,22 @@
 #!/usr/bin/env python3
-"""Write the derated check margins into the block's timing model.
+"""Write the block's setup and hold views from write_timing_model's model.
 
-write_timing_model builds the model with the derates set aside, so each setup and
-hold arc carries the underated margin. flow/scripts/write_liberty.tcl times every
-input's margin again, once with the block's sign-off derates and once without, and
-this script writes the view: the model with each setup_rising and hold_rising
-value replaced by the derated margin.
+flow/scripts/write_liberty.tcl times the model's figures once as write_timing_model
+does (no derates, ideal pin slews) and once with the block's sign-off derates at
+each pin slew of its tables. Both views get the derated check margins as tables
+over the data and the clock pin slew, and the insertion delay as tables over the
+clock pin slew, the earliest arrival early-derated and the latest late-derated.
+Their clock-to-output arcs differ: the setup view carries the latest path with the
+late derate, the hold view the earliest path with the early derate, each as a
+table over the clock pin slew and the load.
 
-It fails, and writes nothing, when a line of either margin file does not parse,
-when the model has a check arc of another type or a table where a scalar stands,
-when an arc of the model has no margin in either file or a margin no arc, when an
-underated margin differs from the model's value by more than TOLERANCE_PS (the
-timing did not reproduce the model), or when a derated margin is smaller than its
-underated one.
+It fails, and writes nothing, when a line of either figure file does not parse,
+when the model has an arc of a type it does not know or a table where a scalar
+stands, when an arc of the model lacks a figure or a table point, when a figure
+matches no arc, or when an underated figure differs from the model's value by more
+than TOLERANCE_PS (the timing did not reproduce the model).
 
-Usage: derate_liberty.py MODEL_LIB PLAIN_MARGINS DERATED_MARGINS VIEW_LIB
+Usage: derate_liberty.py MODEL_LIB PLAIN_FIGURES DERATED_FIGURES SETUP_LIB HOLD_LIB
 """
 
 import re
@@ -23,116 +25,331 @@ import sys
 
 TOLERANCE_PS = 0.05
 CHECK_TYPES = {"setup_rising": "setup", "hold_rising": "hold"}
-CHECK_WORDS = ("setup", "hold", "recovery", "removal", "skew", "nochange", "min_pulse", "minimum_period")
+TREE_TYPES = {"min_clock_tree_path": "min", "max_clock_tree_path": "max"}
+EDGE_TYPES = {"rising_edge"}
+CHECK_TEMPLATE = "view_check"
+TREE_TEMPLATE = "view_tree"
+VIEWS = ("setup", "hold")
 
 
 class DerateError(Exception):
     pass
 
 
-def read_margins(path):
-    margins = {}
+# Figure files
+# margin PORT CLOCK setup|hold rise|fall DATA_SLEW CLOCK_SLEW VALUE
+# arrival PORT CLOCK late|early rise|fall CLOCK_SLEW VALUE
+# tree CLOCK min|max rise|fall CLOCK_SLEW VALUE
+FIELDS = {"margin": 8, "arrival": 7, "tree": 6}
+KINDS = {"margin": ("setup", "hold"), "arrival": ("late", "early"), "tree": ("min", "max")}
+
+
+def read_figures(path):
+    figures = {}
     with open(path) as file:
         for number, line in enumerate(file, 1):
             fields = line.split()
-            if (len(fields) != 5 or fields[2] not in ("setup", "hold")
-                    or fields[3] not in ("rise", "fall")):
+            if not fields or fields[0] not in FIELDS or len(fields) != FIELDS[fields[0]]:
+                raise DerateError(f"{path}:{number}: unparsed line: {line.rstrip()}")
+            kind_index = 2 if fields[0] == "tree" else 3
+            if fields[kind_index] not in KINDS[fields[0]] or fields[kind_index + 1] not in ("rise", "fall"):
                 raise DerateError(f"{path}:{number}: unparsed line: {line.rstrip()}")
             try:
-                value = float(fields[4])
+                slews = tuple(float(text) for text in fields[kind_index + 2:-1])
+                value = float(fields[-1])
             except ValueError:
-                raise DerateError(f"{path}:{number}: unparsed margin: {line.rstrip()}")
-            key = tuple(fields[:4])
-            if key in margins:
-                raise DerateError(f"{path}:{number}: margin given twice: {line.rstrip()}")
-            margins[key] = value
-    if not margins:
-        raise DerateError(f"{path}: no margin")
-    return margins
+                raise DerateError(f"{path}:{number}: unparsed figure: {line.rstrip()}")
+            key = tuple(fields[:kind_index + 2]) + slews
+            if key in figures:
+                raise DerateError(f"{path}:{number}: figure given twice: {line.rstrip()}")
+            figures[key] = value
+    if not figures:
+        raise DerateError(f"{path}: no figure")
+    return figures
 
 
-def derate(model_path, plain, derated):
-    pin = related = kind = constraint = None
-    lines = []
-    added = {"setup": [], "hold": []}
-    used = set()
-    with open(model_path) as file:
-        model = file.read().splitlines()
-    for number, line in enumerate(model, 1):
-        text = line.strip()
-        match = re.match(r'pin\("(.+)"\)\s*\{', text)
-        if match:
-            pin = match.group(1)
-        if text.startswith("timing()"):
-            related = kind = constraint = None
-        match = re.match(r'related_pin\s*:\s*"(.+)"\s*;', text)
-        if match:
-            related = match.group(1)
-        match = re.match(r'timing_type\s*:\s*(\w+)\s*;', text)
-        if match:
-            timing_type = match.group(1)
-            if timing_type in CHECK_TYPES:
-                kind = CHECK_TYPES[timing_type]
-            elif any(word in timing_type for word in CHECK_WORDS):
-                raise DerateError(f"{model_path}:{number}: check arc {timing_type} of {pin} is not timed")
-            else:
-                kind = None
-        match = re.match(r'(rise|fall)_constraint\s*\((\w+)\)', text)
-        if match and kind:
-            if match.group(2) != "scalar":
-                raise DerateError(f"{model_path}:{number}: {kind} arc of {pin} is a table, not a scalar")
-            constraint = match.group(1)
-        match = re.match(r'(\s*)values\("([^"]*)"\);\s*$', line)
-        if kind and constraint and (match or "values" in text):
-            if not match:
-                raise DerateError(f"{model_path}:{number}: unparsed values: {text}")
-            key = (pin, related, kind, constraint)
-            if key not in plain or key not in derated:
-                raise DerateError(f"{model_path}:{number}: no margin for {' '.join(map(str, key))}")
-            value = float(match.group(2))
-            if abs(plain[key] - value) > TOLERANCE_PS:
-                raise DerateError(f"{' '.join(key)}: underated margin {plain[key]:.5f} ps differs "
-                                  f"from the model's {value:.5f} ps")
-            if derated[key] < plain[key] - 0.001:
-                raise DerateError(f"{' '.join(key)}: derated margin {derated[key]:.5f} ps is below "
-                                  f"the underated {plain[key]:.5f} ps")
-            added[kind].append((derated[key] - value, key))
-            used.add(key)
-            line = f'{match.group(1)}values("{derated[key]:.5f}");'
-            constraint = None
-        lines.append(line)
-    for name, margins in (("underated", plain), ("derated", derated)):
-        unused = sorted(set(margins) - used)
+def axis(figures, record, position):
+    return sorted({key[position] for key in figures if key[0] == record})
+
+
+def number_list(values):
+    return ", ".join(f"{value:g}" for value in values)
+
+
+def table_values(rows):
+    return ", ".join('"' + ",".join(f"{value:.5f}" for value in row) + '"' for row in rows)
+
+
+# Linear interpolation in a one-dimensional table, as a timer reads it
+def interpolate(points, values, x):
+    if len(points) == 1:
+        return values[0]
+    index = 0
+    while index < len(points) - 2 and x > points[index + 1]:
+        index += 1
+    x0, x1 = points[index], points[index + 1]
+    y0, y1 = values[index], values[index + 1]
+    return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+
+
+def parse_numbers(text):
+    return [float(value) for value in text.replace('"', "").split(",") if value.strip()]
+
+
+class Model:
+    """The model's lines, its templates and every timing group's tables."""
+
+    def __init__(self, path):
+        self.path = path
+        with open(path) as file:
+            self.lines = file.read().splitlines()
+        self.templates = {}
+        self.capacitance = {}
+        self.groups = []
+        self.parse()
+
+    def parse(self):
+        pin = related = timing_type = sense = None
+        number = 0
+        lines = self.lines
+        while number < len(lines):
+            text = lines[number].strip()
+            match = re.match(r'lu_table_template\((\w+)\)\s*\{', text)
+            if match:
+                name = match.group(1)
+                end = number
+                while lines[end].strip() != "}":
+                    end += 1
+                block = "\n".join(lines[number:end + 1])
+                variable = re.search(r'variable_1\s*:\s*(\w+)', block)
+                index = re.search(r'index_1\("([^"]*)"\)', block)
+                if not variable or not index or "variable_2" in block:
+                    raise DerateError(f"{self.path}:{number + 1}: template {name} is not a table over one axis")
+                self.templates[name] = (variable.group(1), parse_numbers(index.group(1)))
+                number = end + 1
+                continue
+            match = re.match(r'(pin|bus)\("(.+)"\)\s*\{', text)
+            if match:
+                pin = match.group(2) if match.group(1) == "pin" else None
+            match = re.match(r'capacitance\s*:\s*([-0-9.eE+]+)\s*;', text)
+            if match and pin:
+                self.capacitance[pin] = float(match.group(1))
+            if text.startswith("timing()"):
+                related = timing_type = sense = None
+            match = re.match(r'related_pin\s*:\s*"(.+)"\s*;', text)
+            if match:
+                related = match.group(1)
+            match = re.match(r'timing_sense\s*:\s*(\w+)\s*;', text)
+            if match:
+                sense = match.group(1)
+            match = re.match(r'timing_type\s*:\s*(\w+)\s*;', text)
+            if match:
+                timing_type = match.group(1)
+                if timing_type not in CHECK_TYPES and timing_type not in TREE_TYPES and timing_type not in EDGE_TYPES:
+                    raise DerateError(f"{self.path}:{number + 1}: arc {timing_type} of {pin} is not timed")
+            match = re.match(r'(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)'
+                             r'\((\w+)\)\s*\{', text)
+            if match:
+                end = number
+                while lines[end].strip() != "}":
+                    end += 1
+                block = lines[number:end + 1]
+                values = [line for line in block if line.strip().startswith("values")]
+                if len(values) != 1:
+                    raise DerateError(f"{self.path}:{number + 1}: unparsed table of {pin}")
+                value_match = re.match(r'\s*values\("([^"]*)"\);\s*$', values[0])
+                if not value_match:
+                    raise DerateError(f"{self.path}:{number + 1}: unparsed values of {pin}: {values[0].strip()}")
+                if timing_type is None:
+                    raise DerateError(f"{self.path}:{number + 1}: table of {pin} outside a typed arc")
+                self.groups.append({
+                    "start": number, "end": end, "pin": pin, "related": related, "type": timing_type,
+                    "sense": sense, "table": match.group(1), "template": match.group(2),
+                    "values": parse_numbers(value_match.group(1)),
+                    "indent": lines[number][:len(lines[number]) - len(lines[number].lstrip())],
+                })
+                number = end + 1
+                continue
+            number += 1
+
+
+def check_reproduced(label, plain, value):
+    if abs(plain - value) > TOLERANCE_PS:
+        raise DerateError(f"{label}: underated figure {plain:.5f} ps differs from the model's {value:.5f} ps")
+
+
+def build(model, plain, derated):
+    data_slews = axis(derated, "margin", 5)
+    clock_slews = axis(derated, "arrival", 5)
+    if axis(derated, "margin", 6) != clock_slews or axis(derated, "tree", 4) != clock_slews:
+        raise DerateError("the derated figures do not share one set of clock slews")
+    if len(data_slews) < 2 or len(clock_slews) < 2:
+        raise DerateError("the derated figures cover fewer than two pin slews")
+    used_plain, used_derated = set(), set()
+    replacements = {view: {} for view in VIEWS}
+    edge_templates = {}
+    summary = {"setup margin": [], "hold margin": [], "setup arc": [], "hold arc": []}
+
+    def lookup(figures, key, used):
+        if key not in figures:
+            raise DerateError(f"no figure for {' '.join(map(str, key))}")
+        used.add(key)
+        return figures[key]
+
+    for group in model.groups:
+        if group["table"].endswith("transition"):
+            continue
+        rf = "rise" if group["table"] in ("cell_rise", "rise_constraint") else "fall"
+        label = f"{group['pin']} {group['related'] or ''} {group['type']} {group['table']}".replace("  ", " ")
+        indent = group["indent"]
+        if group["type"] in CHECK_TYPES:
+            if group["template"] != "scalar" or len(group["values"]) != 1:
+                raise DerateError(f"{label}: a table, not a scalar")
+            kind = CHECK_TYPES[group["type"]]
+            base = ("margin", group["pin"], group["related"], kind, rf)
+            check_reproduced(label, lookup(plain, base + (0.0, 0.0), used_plain), group["values"][0])
+            rows = [[lookup(derated, base + (data, clock), used_derated) for clock in clock_slews]
+                    for data in data_slews]
+            summary[f"{kind} margin"].append((rows[0][0] - group["values"][0], label))
+            text = [f"{indent}{group['table']}({CHECK_TEMPLATE}) {{",
+                    f"{indent}  values({table_values(rows)});", f"{indent}}}"]
+            for view in VIEWS:
+                replacements[view][group["start"]] = (group["end"], text)
+        elif group["type"] in TREE_TYPES:
+            if group["template"] != "scalar" or len(group["values"]) != 1:
+                raise DerateError(f"{label}: a table, not a scalar")
+            if group["sense"] != "positive_unate":
+                raise DerateError(f"{label}: clock tree path of sense {group['sense']}")
+            kind = TREE_TYPES[group["type"]]
+            clock = group["pin"]
+            check_reproduced(label, lookup(plain, ("tree", clock, kind, rf, 0.0), used_plain), group["values"][0])
+            row = [lookup(derated, ("tree", clock, kind, rf, slew), used_derated) for slew in clock_slews]
+            text = [f"{indent}{group['table']}({TREE_TEMPLATE}) {{",
+                    f"{indent}  values({table_values([row])});", f"{indent}}}"]
+            for view in VIEWS:
+                replacements[view][group["start"]] = (group["end"], text)
+        else:
+            template = model.templates.get(group["template"])
+            if template is None or template[0] != "total_output_net_capacitance":
+                raise DerateError(f"{label}: table over {template and template[0]}, not the load")
+            loads = template[1]
+            if len(loads) != len(group["values"]):
+                raise DerateError(f"{label}: {len(group['values'])} values for {len(loads)} loads")
+            load = model.capacitance.get(group["pin"])
+            if load is None:
+                raise DerateError(f"{label}: the model gives no capacitance for {group['pin']}")
+            base = ("arrival", group["pin"], group["related"])
+            latest = lookup(plain, base + ("late", rf, 0.0), used_plain)
+            lookup(plain, base + ("early", rf, 0.0), used_plain)
+            check_reproduced(label, latest, interpolate(loads, group["values"], load))
+            edge_templates[group["template"]] = loads
+            for view, kind in (("setup", "late"), ("hold", "early")):
+                shifts = [lookup(derated, base + (kind, rf, slew), used_derated) - latest for slew in clock_slews]
+                rows = [[value + shift for value in group["values"]] for shift in shifts]
+                summary[f"{view} arc"].append((shifts[0], label))
+                text = [f"{indent}{group['table']}(view_edge_{group['template']}) {{",
+                        f"{indent}  values({table_values(rows)});", f"{indent}}}"]
+                replacements[view][group["start"]] = (group["end"], text)
+
+    for name, figures, used in (("underated", plain, used_plain), ("derated", derated, used_derated)):
+        unused = sorted(set(figures) - used, key=str)
         if unused:
-            raise DerateError(f"{len(unused)} {name} margins match no arc of the model, "
-                              f"first {' '.join(unused[0])}")
-    if not used:
-        raise DerateError(f"{model_path}: no setup or hold arc")
-    return lines, added
+            raise DerateError(f"{len(unused)} {name} figures match no arc of the model, "
+                              f"first {' '.join(map(str, unused[0]))}")
+    if not summary["setup margin"] or not summary["setup arc"]:
+        raise DerateError(f"{model.path}: no check or clock-to-output arc")
+
+    templates = [
+        f"  lu_table_template({CHECK_TEMPLATE}) {{",
+        "    variable_1 : constrained_pin_transition;",
+        "    variable_2 : related_pin_transition;",
+        f'    index_1("{number_list(data_slews)}");',
+        f'    index_2("{number_list(clock_slews)}");',
+        "  }",
+        f"  lu_table_template({TREE_TEMPLATE}) {{",
+        "    variable_1 : input_net_transition;",
+        f'    index_1("{number_list(clock_slews)}");',
+        "  }",
+    ]
+    for name, loads in sorted(edge_templates.items()):
+        templates += [
+            f"  lu_table_template(view_edge_{name}) {{",
+            "    variable_1 : input_net_transition;",
+            "    variable_2 : total_output_net_capacitance;",
+            f'    index_1("{number_list(clock_slews)}");',
+            f'    index_2("{number_list(loads)}");',
+            "  }",
+        ]
+    return replacements, templates, summary, (data_slews, clock_slews)
+
+
+# Underated latest insertion delay at an ideal pin slew, as the model gives it
+def balance_comment(model):
+    figures = []
+    for group in model.groups:
+        if group["type"] == "max_clock_tree_path" and group["table"] == "cell_rise":
+            figures.append(f"{group['pin']} {group['values'][0]:.2f} ps")
+    if not figures:
+        raise DerateError(f"{model.path}: no max_clock_tree_path")
+    return "/* Underated latest insertion delay at an ideal pin slew: " + ", ".join(figures) + " */"
+
+
+def render(model, replacements, templates, view, comment):
+    lines = []
+    number = 0
+    placed = False
+    while number < len(model.lines):
+        line = model.lines[number]
+        if number == 0:
+            match = re.match(r'library\s*\((\w+)\)\s*\{', line)
+            if not match:
+                raise DerateError(f"{model.path}:1: no library line")
+            line = f"library ({match.group(1)}_{view}) {{"
+        if not placed and line.strip().startswith("lu_table_template("):
+            lines += templates
+            placed = True
+        if number in replacements:
+            end, text = replacements[number]
+            lines += text
+            number = end + 1
+            continue
+        lines.append(line)
+        number += 1
+    if not placed:
+        raise DerateError(f"{model.path}: no lu_table_template to place the views' templates beside")
+    header = (f"/* {view.capitalize()} view, generated by flow/scripts/derate_liberty.py from write_timing_model's "
+              f"model: check margins and insertion delay with the block's sign-off derates, "
+              f"{'latest' if view == 'setup' else 'earliest'} clock-to-output paths with the "
+              f"{'late' if view == 'setup' else 'early'} derate */")
+    return "\n".join([header, comment] + lines) + "\n"
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) != 6:
         print(__doc__)
         return 2
-    model_path, plain_path, derated_path, view_path = sys.argv[1:]
+    model_path, plain_path, derated_path, setup_path, hold_path = sys.argv[1:]
     try:
-        lines, added = derate(model_path, read_margins(plain_path), read_margins(derated_path))
+        model = Model(model_path)
+        replacements, templates, summary, slews = build(model, read_figures(plain_path), read_figures(derated_path))
+        comment = balance_comment(model)
+        texts = {view: render(model, replacements[view], templates, view, comment) for view in VIEWS}
     except (DerateError, OSError) as error:
         print(f"derate_liberty: FAIL: {error}")
         return 1
-    header = ("/* Generated by flow/scripts/derate_liberty.py from write_timing_model's "
-              "model: setup and hold margins timed with the block's sign-off derates */")
-    with open(view_path, "w") as file:
-        file.write(header + "\n" + "\n".join(lines) + "\n")
-    for kind, values in added.items():
+    for view, path in (("setup", setup_path), ("hold", hold_path)):
+        with open(path, "w") as file:
+            file.write(texts[view])
+    print(f"derate_liberty: tables over data slews {number_list(slews[0])} ps and clock slews "
+          f"{number_list(slews[1])} ps")
+    for name, values in summary.items():
         if not values:
             continue
         values.sort()
-        print(f"derate_liberty: {kind}: {len(values)} margins, derates add "
-              f"min {values[0][0]:.1f} ps, median {statistics.median(v for v, _ in values):.1f} ps, "
-              f"max {values[-1][0]:.1f} ps at {' '.join(values[-1][1])}")
-    print(f"derate_liberty: wrote {view_path}")
+        print(f"derate_liberty: {name}s at the smallest slews less the model's: {len(values)}, "
+              f"min {values[0][0]:+.1f} ps, median {statistics.median(v for v, _ in values):+.1f} ps, "
+              f"max {values[-1][0]:+.1f} ps at {values[-1][1]}")
+    print(f"derate_liberty: wrote {setup_path} and {hold_path}")
     return 0
 
 

@@ -55,23 +55,27 @@ clean:
 # Layout of the top
 
 # Views of the hardened block
-# The default is the block's hand-off folder. An earlier set, from an unfinished
-# block, can stand in with VIEW_DIR and a VARIANT of its own.
+# The default is the block's hand-off folder, with a setup and a hold view at each
+# corner. An earlier set, from an unfinished block, can stand in with VIEW_DIR and a
+# VARIANT of its own. Its one model a corner is then given as both views, for
+# example BLOCK_LIB_SLOW_SETUP and BLOCK_LIB_SLOW_HOLD both tpa_slow.lib.
 VIEW_DIR ?= $(PROJECT_DIR)/build/flow/base/views
 BLOCK_LEF ?= $(VIEW_DIR)/tpa.lef
-BLOCK_LIB_SLOW ?= $(VIEW_DIR)/tpa_slow.lib
-BLOCK_LIB_FAST ?= $(VIEW_DIR)/tpa_fast.lib
+BLOCK_LIB_SLOW_SETUP ?= $(VIEW_DIR)/tpa_slow_setup.lib
+BLOCK_LIB_SLOW_HOLD ?= $(VIEW_DIR)/tpa_slow_hold.lib
+BLOCK_LIB_FAST_SETUP ?= $(VIEW_DIR)/tpa_fast_setup.lib
+BLOCK_LIB_FAST_HOLD ?= $(VIEW_DIR)/tpa_fast_hold.lib
 BLOCK_GDS ?= $(VIEW_DIR)/tpa.gds
 VARIANT ?= base
 RUN_DIR := $(BUILD_DIR)/$(VARIANT)
 LOG_DIR := $(RUN_DIR)/logs
-export FLOW_HOME RUN_DIR NETLIST BLOCK_LEF BLOCK_LIB_SLOW BLOCK_LIB_FAST
+export FLOW_HOME RUN_DIR NETLIST BLOCK_LEF BLOCK_LIB_SLOW_SETUP BLOCK_LIB_SLOW_HOLD BLOCK_LIB_FAST_SETUP BLOCK_LIB_FAST_HOLD
 export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit
 SCRIPT_DIR := $(FLOW_DIR)/scripts
 
 # Inputs of each stage, by content
-VIEWS := $(BLOCK_LEF) $(BLOCK_LIB_SLOW) $(BLOCK_LIB_FAST)
+VIEWS := $(BLOCK_LEF) $(BLOCK_LIB_SLOW_SETUP) $(BLOCK_LIB_SLOW_HOLD) $(BLOCK_LIB_FAST_SETUP) $(BLOCK_LIB_FAST_HOLD)
 COMMON := $(FLOW_DIR)/settings.tcl $(SCRIPT_DIR)/open.tcl $(SCRIPT_DIR)/util.tcl \
   $(PROJECT_DIR)/flow/scripts/util.tcl $(PROJECT_DIR)/flow/constraints/tpa_dual_func.sdc /opt/signoff/sdc.tcl $(VIEWS)
 FLOORPLAN_INPUTS := $(NETLIST) $(COMMON) $(addprefix $(SCRIPT_DIR)/,floorplan.tcl scan_swap.tcl pdn.tcl bumps.tcl pins.tcl)
@@ -79,10 +83,12 @@ PLACE_INPUTS := $(RUN_DIR)/2_floorplan.odb $(COMMON) $(addprefix $(SCRIPT_DIR)/,
 CTS_INPUTS := $(RUN_DIR)/3_place.odb $(COMMON) $(SCRIPT_DIR)/cts.tcl
 GLOBAL_ROUTE_INPUTS := $(RUN_DIR)/4_cts.odb $(COMMON) $(SCRIPT_DIR)/global_route.tcl
 DETAIL_ROUTE_INPUTS := $(RUN_DIR)/5_global_route.odb $(COMMON) $(SCRIPT_DIR)/detail_route.tcl $(PROJECT_DIR)/flow/scripts/extract.tcl
+AXI_ROUTES_INPUTS := $(RUN_DIR)/6_detail_route.odb $(FLOW_DIR)/settings.tcl $(PROJECT_DIR)/flow/scripts/util.tcl \
+  $(SCRIPT_DIR)/check_axi_routes.tcl
 FINISH_INPUTS := $(RUN_DIR)/6_detail_route.odb $(COMMON) $(SCRIPT_DIR)/finish.tcl
 GDS_INPUTS := $(RUN_DIR)/final.def $(BLOCK_GDS) $(BLOCK_LEF) $(PROJECT_DIR)/flow/scripts/stream_def.py
 
-.PHONY: layout floorplan bumps place cts global_route detail_route finish gds early_views FORCE
+.PHONY: layout floorplan bumps place cts global_route detail_route axi_routes finish gds early_views FORCE
 layout: gds
 
 # Stamp a stage's inputs
@@ -98,7 +104,8 @@ $(RUN_DIR)/place.sum: $(RUN_DIR)/2_floorplan.odb $(RUN_DIR)/bumps.checked
 $(RUN_DIR)/cts.sum: $(RUN_DIR)/3_place.odb
 $(RUN_DIR)/global_route.sum: $(RUN_DIR)/4_cts.odb
 $(RUN_DIR)/detail_route.sum: $(RUN_DIR)/5_global_route.odb
-$(RUN_DIR)/finish.sum: $(RUN_DIR)/6_detail_route.odb
+$(RUN_DIR)/axi_routes.sum: $(RUN_DIR)/6_detail_route.odb
+$(RUN_DIR)/finish.sum: $(RUN_DIR)/6_detail_route.odb $(RUN_DIR)/axi_routes.checked
 $(RUN_DIR)/gds.sum: $(RUN_DIR)/final.odb
 
 # Floorplan, instances, blockages, power grid, bumps, pins and scan flops
@@ -150,6 +157,16 @@ detail_route: $(RUN_DIR)/6_detail_route.odb
 $(RUN_DIR)/6_detail_route.odb: $(RUN_DIR)/detail_route.sum
 	DETAIL_ROUTE_END_ITER=$(DETAIL_ROUTE_END_ITER) $(OPENROAD) $(SCRIPT_DIR)/detail_route.tcl 2>&1 | tee $(LOG_DIR)/detail_route.log
 	@test -s $@ -a $@ -nt $<
+
+# AXI routes of u_channel0 over u_channel1
+# Every net of the bus must cross u_channel1 on its reserved M7 tracks. A net that
+# goes round or leaves the tracks over the instance stops the flow here, before the
+# finish stage, and the report stays in reports/axi_routes.txt.
+axi_routes: $(RUN_DIR)/axi_routes.checked
+$(RUN_DIR)/axi_routes.checked: $(RUN_DIR)/axi_routes.sum
+	@rm -f $@
+	$(OPENROAD) $(SCRIPT_DIR)/check_axi_routes.tcl 2>&1 | tee $(LOG_DIR)/axi_routes.log
+	@touch $@
 
 # Fill, final database, netlist and DEF
 finish: $(RUN_DIR)/final.odb

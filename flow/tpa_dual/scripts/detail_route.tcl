@@ -54,7 +54,16 @@ read_spef $spef
 # Start the incremental route before the buffers go in
 # The global router reroutes only the nets changed after it starts. With the
 # buffers put in first, two of their new nets got no guide and stayed open.
+# Its grid is built again in this session, and the instances' master is taken as a
+# core cell meanwhile, as in the global route. As a block it would close their
+# whole outline, so that a net of the AXI bus of u_channel0 rerouted here after its
+# driver is resized could only go round u_channel1.
+close_side_edges
+close_side_channels
+set master [[ord::get_db] findMaster tpa]
+$master setType CORE
 global_route -start_incremental
+$master setType BLOCK
 set added [balance_routed_clocks]
 
 # Size up drivers against slew on the extracted route

@@ -15,19 +15,7 @@ set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.0
 
 # Keep M7 off the instances' side edges
-# With M7 free the router took sample-port nets up to M7 over u_channel0 and down
-# again at the pin, through the instance's obstructions (14 shorts in a trial).
-# The side pins are reached from the margin on M4 to M6.
-set edge_strip 2.0
-foreach name {u_channel0 u_channel1} {
-  set box [[[ord::get_db_block] findInst $name] getBBox]
-  set y0 [um [$box yMin]]
-  set y1 [um [$box yMax]]
-  foreach {x0 x1} [list [um [$box xMin]] [expr {[um [$box xMin]] + $edge_strip}] \
-                     [expr {[um [$box xMax]] - $edge_strip}] [um [$box xMax]]] {
-    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer M7 -adjustment 1.0
-  }
-}
+close_side_edges
 
 # Limit the overflow rounds
 # The sample-port pin gcells stay over capacity whatever the router does, so the
@@ -81,6 +69,13 @@ if {$overflow > $pin_gcells} {
   error "global route left [expr {$overflow - $pin_gcells}] congested gcells away from the sample ports"
 }
 
+# Hold the AXI bus of u_channel0 through the repairs
+# Its nets are routed again across u_channel1 at the end of the stage, and a repeater
+# put in now could only stand beside the instance. Their drivers are sized on the
+# extracted route after detailed routing.
+set axi_nets [axi_crossing_nets]
+foreach net $axi_nets { $net setDoNotTouch 1 }
+
 # Repair on the routes
 # Routes that cross an instance take its reserved M7 tracks or go round it, and
 # both differ from the placement's estimate, so timing is repaired again on route
@@ -123,4 +118,45 @@ check_placement -verbose
 # Report timing with route parasitics
 estimate_parasitics -global_routing
 report_stage global_route
+
+# Route the AXI bus of u_channel0 again, alone, across u_channel1
+# The first route sent the nets near the west channel round u_channel1 (see
+# close_side_channels). Only these nets are routed here, and with the side channels
+# closed the reserved M7 tracks are their only way north. Every other net keeps its
+# guides. The figures above were taken on the first routes, which are longer.
+foreach net $axi_nets { $net setDoNotTouch 0 }
+set axi_nets [axi_crossing_nets]
+if {[llength $axi_nets] == 0} { error "found no net of the AXI bus of u_channel0 across u_channel1" }
+close_side_channels
+foreach net $axi_nets { grt::add_net_to_route $net }
+$master setType CORE
+global_route -allow_congestion -congestion_iterations $congestion_iterations \
+  -congestion_report_file $run_dir/reports/global_route_axi_congestion.rpt
+$master setType BLOCK
+
+# Count the congested gcells that hold a net of the bus
+# The report lists the sample-port pin gcells too, where none of these nets runs.
+set overflow 0
+if {[file exists $run_dir/reports/global_route_axi_congestion.rpt]} {
+  set names [lmap net $axi_nets {$net getName}]
+  set report [open $run_dir/reports/global_route_axi_congestion.rpt]
+  foreach {-> srcs} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $report]] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $srcs] {
+      if {$name in $names} {
+        incr overflow
+        break
+      }
+    }
+  }
+  close $report
+}
+set figures [open $run_dir/figures.txt a]
+puts $figures "global_route axi_nets [llength $axi_nets]"
+puts $figures "global_route axi_congested_gcells $overflow"
+close $figures
+puts "tpa_dual: [llength $axi_nets] nets of the AXI bus of u_channel0 routed across u_channel1, $overflow congested gcells"
+if {$overflow > 0} {
+  write_db $run_dir/5_global_route_failed.odb
+  error "the AXI bus of u_channel0 left $overflow congested gcells on the reserved M7 tracks"
+}
 write_db $run_dir/5_global_route.odb

@@ -13,8 +13,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source $platform_dir/liberty_suppressions.tcl
 
 # Read the corners of this stage
-# Stages that repair hold load the fast corner beside the slow one. The block's
-# views are one per corner, and its SRAMs' typical view serves both.
+# Stages that repair hold load the fast corner beside the slow one. The block has a
+# setup and a hold view at each corner, read for the corner's late and early paths,
+# and its SRAMs' typical view serves both corners.
 if {![info exists stage_corners]} { set stage_corners {slow} }
 if {[llength $stage_corners] > 1} { define_corners {*}$stage_corners }
 foreach corner $stage_corners {
@@ -27,5 +28,6 @@ foreach corner $stage_corners {
   }
   read_liberty {*}$corner_args $platform_dir/lib/NLDM/fakeram_256x64.lib
   read_liberty {*}$corner_args $platform_dir/lib/NLDM/fakeram7_256x32.lib
-  read_liberty {*}$corner_args $::env(BLOCK_LIB_[string toupper $corner])
+  read_liberty {*}$corner_args -max $::env(BLOCK_LIB_[string toupper $corner]_SETUP)
+  read_liberty {*}$corner_args -min $::env(BLOCK_LIB_[string toupper $corner]_HOLD)
 }

@@ -148,6 +148,26 @@ repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns 100
 
+# Keep the repeaters of the AXI bus of u_channel0 off u_channel1's side channels
+# repair_design splits the bus's long wires over u_channel1, where there is no row.
+# Legalizing moves most of those repeaters down into the channel between the
+# instances, but those near the west end went into the west channel beside
+# u_channel1, which takes their nets round it. Every such repeater is put in the
+# channel's top row above its pin first, so that the wire between it and the north
+# margin crosses u_channel1 on the reserved M7 tracks.
+set north [[$block findInst u_channel1] getBBox]
+set channel_y [expr {[$north yMin] - $halo - [dbu $row_height]}]
+dict for {pin_name chain} [axi_chains] {
+  set pin_x [[[[$block findInst u_channel0] findITerm $pin_name] getBBox] xCenter]
+  foreach inst [lindex $chain 1] {
+    lassign [$inst getLocation] x y
+    if {$y + [[$inst getMaster] getHeight] <= [$north yMin] || $y >= [$north yMax]} continue
+    $inst setLocation $pin_x $channel_y
+    puts [format "tpa_dual: %s moved from (%.1f, %.1f) to the channel above u_channel0/%s" \
+      [$inst getName] [um $x] [um $y] $pin_name]
+  }
+}
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -61,18 +61,25 @@ proc report_stage {stage} {
 }
 
 # Insertion delay of the block behind one of its clock pins, in ps
-# The slow view's clock tree path is the block's own latency from its clock pin to
-# its registers, which the top's registers must match beyond the pin.
+# The block's own latency from its clock pin to its latest register, which the top's
+# registers must match beyond the pin. The hand-off views' clock tree paths carry
+# derates and pin slews, so the balance takes the underated figure that each gives in
+# its heading. An early view (block_views.tcl) is the bare model, whose scalar
+# max_clock_tree_path is that figure.
 proc block_insertion {clock} {
-  set view [open $::env(BLOCK_LIB_SLOW)]
+  set view [open $::env(BLOCK_LIB_SLOW_SETUP)]
   set liberty [read $view]
   close $view
+  if {[regexp "Underated latest insertion delay at an ideal pin slew:\[^*\]*\[ ,:\]$clock (\[-0-9.\]+) ps" \
+         $liberty -> value]} {
+    return $value
+  }
   set start [string first "pin(\"$clock\")" $liberty]
   set end [string first "pin(" $liberty [expr {$start + 1}]]
   set section [string range $liberty $start [expr {$end < 0 ? "end" : $end}]]
   if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} \
                         $section -> value]} {
-    error "no max_clock_tree_path on $clock in $::env(BLOCK_LIB_SLOW)"
+    error "no insertion delay of $clock in $::env(BLOCK_LIB_SLOW_SETUP)"
   }
   return $value
 }
@@ -468,4 +475,96 @@ proc split_for_slew {pins buffer_cell} {
     lappend added $repeater
   }
   return $added
+}
+
+# Nets and buffers of the AXI bus of u_channel0
+# Each AXI or interrupt pin of u_channel0 starts a chain of nets that runs through
+# buffers to its register slice in the north margin. Returns a dict from each pin
+# name to a list of the chain's nets and its buffers.
+proc axi_chains {} {
+  set chains [dict create]
+  foreach iterm [[[ord::get_db_block] findInst u_channel0] getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {(![string match s_axi_* $pin_name] && $pin_name ne "irq") || [$iterm getNet] eq "NULL"} continue
+    set nets {}
+    set buffers {}
+    set frontier [list [$iterm getNet]]
+    while {[llength $frontier] > 0} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      if {$net in $nets} continue
+      lappend nets $net
+      foreach net_iterm [$net getITerms] {
+        set inst [$net_iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]] || $inst in $buffers} continue
+        lappend buffers $inst
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"} { lappend frontier $other_net }
+        }
+      }
+    }
+    dict set chains $pin_name [list $nets $buffers]
+  }
+  return $chains
+}
+
+# Nets of those chains with pins on both sides of u_channel1
+proc axi_crossing_nets {} {
+  set north [[[ord::get_db_block] findInst u_channel1] getBBox]
+  set crossing {}
+  dict for {pin_name chain} [axi_chains] {
+    foreach net [lindex $chain 0] {
+      set north_side 0
+      set south_side 0
+      foreach iterm [$net getITerms] {
+        set y [[$iterm getBBox] yCenter]
+        if {$y >= [$north yMax]} { set north_side 1 }
+        if {$y <= [$north yMin]} { set south_side 1 }
+      }
+      if {$north_side && $south_side} { lappend crossing $net }
+    }
+  }
+  return $crossing
+}
+
+# Close the channels beside u_channel1 to vertical routes
+# The global router prices an edge by its use plus its blocked tracks against the
+# layer's full capacity, so an empty gcell over an instance, with 3 of 30 vertical
+# tracks open, costs several times one in the side channels. Nets of the AXI bus near
+# the west channel then go round u_channel1 instead of across it. Closing the
+# channels leaves the reserved M7 tracks as the only way north for the nets routed
+# after this.
+# The closed strips run from the die's edge, since the router also uses the margin
+# outside the core, to 2 um inside the instance, since a gcell across its edge keeps
+# part of its tracks. M7 is closed there by close_side_edges.
+proc close_side_channels {} {
+  set block [ord::get_db_block]
+  set north [[$block findInst u_channel1] getBBox]
+  set die [$block getDieArea]
+  set overlap [dbu 2.0]
+  foreach {x0 x1} [list [$die xMin] [expr {[$north xMin] + $overlap}] [expr {[$north xMax] - $overlap}] [$die xMax]] {
+    foreach layer {M3 M5 M7} {
+      set_global_routing_region_adjustment [list [um $x0] [um [$north yMin]] [um $x1] [um [$north yMax]]] \
+        -layer $layer -adjustment 1.0
+    }
+  }
+}
+
+# Keep M7 off the instances' side edges
+# With M7 free the router took sample-port nets up to M7 over u_channel0 and down
+# again at the pin, through the instance's obstructions (14 shorts in a trial).
+# The side pins are reached from the margin on M4 to M6.
+proc close_side_edges {} {
+  set edge_strip 2.0
+  foreach name {u_channel0 u_channel1} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    set y0 [um [$box yMin]]
+    set y1 [um [$box yMax]]
+    foreach {x0 x1} [list [um [$box xMin]] [expr {[um [$box xMin]] + $edge_strip}] \
+                       [expr {[um [$box xMax]] - $edge_strip}] [um [$box xMax]]] {
+      set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer M7 -adjustment 1.0
+    }
+  }
 }

@@ -1,0 +1,194 @@
+The AXI bus of u_channel0 on the reserved M7 tracks
+===================================================
+
+The AXI bus and interrupt of ``u_channel0`` run from the register slices in
+the north margin of ``tpa_dual`` to the instance's north-edge pins, across
+``u_channel1``. After `top_axi_routes`_ capped the global router at eight
+overflow rounds, 19 of the 71 north-bound inputs of ``u_channel0`` still went
+round ``u_channel1`` through the west channel, up to 227.9 um, and the top's
+worst slew was 310.5 ps against the 320 ps limit. This run finds why the
+router leaves the reserved tracks, routes every net of the bus across the
+instance on them, and adds a check of the routed bus to the top's flow.
+
+Cause
+-----
+
+The global route's own grid (``dbGCellGrid`` of the routed database) shows M7
+over ``u_channel1`` as the router sees it. A gcell is 0.57 um wide and holds 9
+M7 tracks, 6 of them blocked, so an empty gcell there reads ``9.0/6.0``, its
+blockage counted as use::
+
+   over u1 axi span M7 gcells 51255 cap 456450.0 use 341445.0 over 0
+      cap/use: 9.0/7.0 25245 9.0/6.0 19380 8.0/7.0 4590 9.0/8.0 1785 8.0/8.0 255
+
+FastRoute prices a gcell edge by its use plus its blocked tracks, against the
+full capacity of the vertical layers, about 30 tracks a gcell here. An empty
+edge over the instance, with 3 of 30 tracks open, therefore costs as much as a
+nearly full one, and an edge in the west channel costs about one. The pattern
+routes stay inside each net's box, widened by up to 20 gcells, but every
+overflow round maze-routes the nets that it rips up with a cost that rises
+from round to round, and the channel wins for the pins near the die's west
+edge. On the same ``4_cts.odb`` the count of nets of the bus routed round
+``u_channel1`` rises with the rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overflow rounds
+     - 0
+     - 3
+     - 8
+   * - Nets round ``u_channel1`` (guides)
+     - 5
+     - 9
+     - 19
+
+At eight rounds they are exactly the 19 nets of `top_axi_routes`_:
+``s_axi_araddr[0]`` to ``[12]``, ``s_axi_arvalid`` and ``s_axi_awaddr[0]`` to
+``[7]``. Their pins lie 7 to 31 um from the instance's west edge, so the
+channel adds only 9 to 38% to their length.
+
+The placement's ``repair_design`` takes three more nets round. It splits each
+output of the bus over ``u_channel1``, where there is no row, and legalizing
+moves most of those repeaters down into the channel between the instances,
+but the three nearest the west end into the west channel beside
+``u_channel1``::
+
+   check_axi_routes: FAIL u_channel0/irq goes round through place586 at (8.7, 216.3) um
+   check_axi_routes: FAIL u_channel0/s_axi_arready goes round through place585 at (8.7, 214.4) um
+   check_axi_routes: FAIL u_channel0/s_axi_awready goes round through place584 at (8.7, 214.7) um
+
+No single net of these three crosses, so the counts of `top_axi_routes`_ left
+them out.
+
+Fix
+---
+
+- ``place.tcl`` puts every repeater of the bus that stands over or beside
+  ``u_channel1`` after the repair into the top row of the channel between the
+  instances, above its pin, before legalizing.
+- ``global_route.tcl`` holds the nets of the bus that cross (``setDoNotTouch``)
+  through the stage's repairs, and at the end routes them again, alone
+  (``grt::add_net_to_route``), with M3, M5 and M7 closed by region adjustments
+  in the strips beside ``u_channel1`` from the die's edges to 2 um inside the
+  instance. Every other net keeps its guides. The stage stops if the bus leaves
+  a congested gcell. Its timing figures are taken before this route, on the
+  longer first routes.
+- ``detail_route.tcl`` builds the grid of its incremental route, which reroutes
+  the nets of every driver that it sizes up against slew, with the instances'
+  master as a core cell and the same strips closed, as the global route does.
+  As a block the master would close the whole outline.
+- ``check_axi_routes.tcl`` runs as the make target ``axi_routes``, which the
+  finish stage needs. It reads ``6_detail_route.odb`` and writes
+  ``reports/axi_routes.txt`` with each net's length by layer, its M7 length over
+  ``u_channel1``, the Manhattan distance of its pins and the ratio of the two.
+  It fails when a net of the bus has a wire or via over ``u_channel1`` that is
+  not on a reserved M7 track, when a net with pins on both sides of the
+  instance has no reserved track across it, when a chain from a pin of the bus
+  has no net across the instance (it crosses through a buffer beside it), when
+  a net has no wire, and when it cannot read the database, the instances or the
+  track grid, or finds no net of the bus. With ``AXI_ROUTES_SOURCE=guides`` it
+  judges the global route's guides instead, to the nearest gcell.
+
+Runs
+----
+
+The block's final views were not built in time for a run of the top with them
+(the development build was still in the block's detailed route at 23:20).
+Every run below used early views of the block, which this run wrote from the
+development build of 3d3969b: the abstract by ``flow/scripts/write_lef.tcl``
+from the block's ``2_floorplan.odb``, and the slow and fast models by
+``make -C flow/tpa_dual early_views`` from its ``5_detail.odb``. Their
+figures are estimates. With these views the first global route of both
+versions leaves 179 congested gcells away from the sample-port pins, all on one
+placement repair net (``net1005``) routed across ``u_channel0``, so the
+stage's overflow check was bypassed in a copy of ``global_route.tcl`` for these
+runs only. The before run is the top's flow of 3d3969b (``early_base``), the
+after run the flow with this fix (``early_fix2``).
+
+Results
+-------
+
+The counts come from ``check_axi_routes.tcl`` with ``AXI_ROUTES_SOURCE=guides``
+on each run's global route, and the slews from the slow corner with the global
+route's parasitics (``estimate_parasitics -global_routing``). The before run
+stopped at its first route, so its figures are those of that route, before the
+stage's repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``early_base``)
+     - After (``early_fix2``)
+   * - Pins of the bus on ``u_channel0``
+     - 111
+     - 111
+   * - Crossing ``u_channel1`` on a reserved track
+     - 89
+     - 111
+   * - Round it in one net
+     - 19
+     - 0
+   * - Round it through a repeater beside it
+     - 3
+     - 0
+   * - Longest net of the bus
+     - 228.0 um (``s_axi_awaddr[7]``)
+     - 190.9 um (``s_axi_wdata[2]``, 25.6 um of M6 in the channel)
+   * - Guide length of the bus's 357 nets
+     - 20,237 um
+     - 19,240 um
+   * - Worst slew on the bus (limit 320 ps)
+     - 591.8 ps at ``u_channel0/s_axi_awaddr[7]``
+     - 251.0 ps at ``u_channel0/s_axi_awaddr[13]``
+   * - Worst slew of the top
+     - 591.8 ps (the same pin)
+     - 256.7 ps at ``_4731_/SI``
+   * - Setup and hold at the stage, SS and FF
+     - not reached
+     - +35.9 ps, +20.2 ps (before the bus's own route)
+
+The stage's setup and hold figures are unchanged by the fix up to the global
+route: both versions read -72.2 ps of setup after placement and +26.1 ps after
+the tree. The bus's own route at the end of the stage left no congested gcell::
+
+   tpa_dual: 111 nets of the AXI bus of u_channel0 routed across u_channel1, 0 congested gcells
+
+After the fix the inputs of the bus are driven by 66 BUFx2 and 3 INVx2 beside
+their slices in the north margin, and 40 of the 42 outputs by the repeaters in
+the channel's top row (39 BUFx3 and one BUFx2), the other two by the block's
+own BUFx8 straight.
+
+The check was seen to fail on bad inputs, each with status 1:
+
+- On the before run's global route (guides), with 19 nets round and the three
+  chains above, ending ``check_axi_routes: FAIL``.
+- On ``4_cts.odb``, which has no wires: ``unrouted 357``, ``FAIL``.
+- On a missing database: ``Error: check_axi_routes.tcl, 19 no database ...``.
+- On the block's own database: ``... has no instance u_channel0``.
+
+Open
+----
+
+- No detailed route with the fix has finished. ``early_fix2`` was started
+  with ``DETAIL_ROUTE_END_ITER=1`` at 23:20, and its first pass ended with 796
+  violations (mostly M2 and M3, 1 on M7) and went on to a second pass. The
+  earlier trial ``early_fix``, with the repeaters in the north margin, ended
+  its first pass with 783. No detailed route of the before flow was run on these
+  views, so what part of that count the views give was not found. The check has
+  therefore not yet
+  passed on routed wires, nor failed on a routed database whose bus goes round.
+  That run's ``6_routed.odb`` is the first routed database to check.
+- The top has not been built on the block's final views, and the figures at
+  the finish stage, the top's extracted worst slew and sign-off's are not
+  measured. Every figure here rests on early views.
+- That the detailed-route stage's incremental route closes the instances'
+  outline with the master as a block was not shown in a trial: four AXI
+  drivers resized on a global-routed database kept their straight guides with
+  the master as a block and as a core cell alike. The stage now builds that
+  grid as the global route does either way.
+- The specification's section Routing of the top still says that part of the
+  bus runs round ``u_channel1``.
+
+.. _top_axi_routes: top_axi_routes.rst
