@@ -219,6 +219,25 @@ run is the file named in the first column.
      - n/a
      - n/a
 
+   * - `view_setup_hold`_ (block views)
+     - ab0a8da
+     - setup and hold views on the block's global-route database, judged on a stand-in top, b4d46d7
+     - views optimistic by up to 3.5 at the inputs (SS), 1 ps allowed
+     - n/a
+     - hold views pessimistic at every net of the stand-in
+     - n/a
+     - n/a
+     - n/a
+   * - `top_axi_reserved`_ (``tpa_dual``, early views)
+     - ab0a8da
+     - top to global route on early block views, AXI bus routed again alone, b4d46d7
+     - +35.9 at the global route, before the bus's own route
+     - n/a
+     - +20.2 FF
+     - 0 congested gcells after the bus's route; the stage's check bypassed for a repair net that the early views give
+     - 111 of 111 bus nets on reserved tracks; worst slew 251.0 ps (estimate)
+     - n/a
+
 .. _first_synthesis: first_synthesis.rst
 .. _placement_taps16: placement_taps16.rst
 .. _placement_taps12: placement_taps12.rst
@@ -241,3 +260,5 @@ run is the file named in the first column.
 .. _view_derates: view_derates.rst
 .. _top_axi_routes: top_axi_routes.rst
 .. _survivor12_search: survivor12_search.rst
+.. _view_setup_hold: view_setup_hold.rst
+.. _top_axi_reserved: top_axi_reserved.rst

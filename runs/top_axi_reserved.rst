@@ -168,6 +168,19 @@ The check was seen to fail on bad inputs, each with status 1:
 - On a missing database: ``Error: check_axi_routes.tcl, 19 no database ...``.
 - On the block's own database: ``... has no instance u_channel0``.
 
+The committed flow of b4d46d7, which also reads the block's setup and hold
+views with ``-max`` and ``-min`` (`view_setup_hold`_), was run once more on
+the same early views, each given as both views of its corner, from a clean
+clone (``make -C flow/tpa_dual global_route VARIANT=early``). It gave the
+figures of ``early_fix2`` through the tree (setup +26.1 ps, hold +21.1 ps at
+SS and +19.7 ps at FF, 4,377 cells), moved the same repeaters into the
+channel, and stopped at the stage's overflow check on the 179 gcells of
+``net1005``, as the early views make it do::
+
+   tpa_dual: place586 moved from (17.7, 216.2) to the channel above u_channel0/irq
+   tpa_dual: 6 of 185 congested gcells at the instances' sample ports
+   Error: global_route.tcl, 70 global route left 179 congested gcells away from the sample ports
+
 Open
 ----
 
@@ -192,3 +205,4 @@ Open
   bus runs round ``u_channel1``.
 
 .. _top_axi_routes: top_axi_routes.rst
+.. _view_setup_hold: view_setup_hold.rst

@@ -35,16 +35,46 @@ again; that build is not a clean run from an empty build folder, and
 `signoff run --release` was not run on it. The top's rows below come from it,
 and the block's from the release run, whose figures it repeated.
 
+Commits 4a7f783 and b4d46d7 change the views, the top's flow and
+`make signoff`, and no RTL and no stage of the block's layout:
+
+- The block's Liberty views are now a setup view and a hold view at each
+  corner, and `scripts/view_arcs.sh` gives a verdict
+  ([view_setup_hold](runs/view_setup_hold.rst)).
+- The hand-off SDCs are written with every port budget resolved and read
+  without the sign-off installation's `sdc.tcl`.
+- The top routes every net of `u_channel0`'s AXI bus across `u_channel1` on
+  the reserved M7 tracks, and a check after its detailed route stops the flow
+  on a net that leaves them ([top_axi_reserved](runs/top_axi_reserved.rst)).
+- `make signoff` runs the scan flush, the four-state reset check, flat timing
+  and the view comparison with the other own checks.
+- The mutants' pending row now separates the command's CPU limit from each
+  survivor's own argument, after a search of the model for survivor 12
+  ([survivor12_search](runs/survivor12_search.rst)).
+
+These changes have been run only on development databases: the views on the
+block's global-route database with estimated parasitics and a stand-in top,
+and the top's flow through its global route on early views of the block.
+Neither level has been built with them to GDS, and no figure in the table
+below comes from them unless its row says so. The next clean
+`make signoff SIGNOFF_FLAGS=--record` is to build and record them.
+
 **Neither level is signed off:** both verdicts are SIGNOFF OPEN, in the
 release and at ecedd8f, and in the release `signoff run --release` gives
-SIGNOFF FAIL at both levels, on one item.
+SIGNOFF FAIL at both levels, on one item. On a build of the current commit
+the top's record check fails as well, until a run with `--record` renews
+runs/signoff.csv: that file holds the release's cell area (605.48 um2) and
+wire (48,776 um), and the top's route since ecedd8f gives 587.09 um2 and
+40,683 um, outside the 2% that the check allows.
 
 - The block `tpa` passes 26 checks, among them routing, DRC, LVS,
   electrical, slack (setup +5.4 ps, hold +11.7 ps) and its die-area goal. It
   is open on the mutants check alone, 25 of 30 caught with 26 needed. The
-  five survivors change no port under any legal input, and the proofs that
-  could settle them stop at a fixed CPU limit that `patience` does not raise,
-  on signoff 1.6d as before (pending row `tool:`, [mutants](runs/mutants.rst)).
+  five survivors change no port under any legal input. The proofs of four of
+  them stop at a fixed CPU limit that `patience` does not raise, on signoff
+  1.6d as before (pending row `tool:`), and those of survivor 21 find a
+  difference in frame 0 at a clock-gate cell, so no longer proof would settle
+  it ([mutants](runs/mutants.rst)).
 - The top `tpa_dual` passes 26 checks, among them DRC, LVS, electrical and
   slack (setup +15.0 ps, hold +12.8 ps at ecedd8f; +10.4 ps and +14.3 ps in
   the release). Its levels check is open only because the block's run is
@@ -75,7 +105,7 @@ SIGNOFF FAIL at both levels, on one item.
 | Pin edges, reserved M7 tracks, chains | as specified | pass | scripts/check_floorplan.tcl in CI on a clean checkout of a42ffa5 |
 | Scan shift through every chain | every chain flushes | pass on the final netlist (8 chains) | scripts/scan_flush.sh, [clean_signoff](runs/clean_signoff.rst), 759a532 |
 | Coverage | 90% lines and branches | 98.5% and 97.5% | signoff coverage, ab0a8da |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20); the five survivors change no port, and their proofs stop at a fixed CPU limit, also on signoff 1.6d (pending row `tool:`) | [mutants](runs/mutants.rst), [clean_signoff](runs/clean_signoff.rst) |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20); the five survivors change no port, the proofs of four stop at a fixed CPU limit (pending row `tool:`) and those of survivor 21 end in frame 0 on a clock-gate cell; no sector of 337,057 searched makes survivor 12 visible | [mutants](runs/mutants.rst), [survivor12_search](runs/survivor12_search.rst), 4a7f783 |
 | Static IR drop | 1.0% per rail in the block, 2.0% in the top, 3% summed | block 0.77% (VDD) and 0.66% (VSS); top 0.25% and 1.92%; summed 1.02% and 2.58% | signoff ir at both levels, scripts/ir_drop_sum.py, [clean_signoff](runs/clean_signoff.rst), 759a532 |
 | DRC, LVS | clean | pass at both levels (no marker in the judged rules of the sampled windows, 63 in the block and 157 in the top; LVS traced clean); the M4.W.3 markers of the block's SRAM via pads are gone | signoff drc and lvs, [clean_signoff](runs/clean_signoff.rst), [drc_and_slew](runs/drc_and_slew.rst), 759a532 |
 | Antennas | clean | not applicable: the kit has no antenna rules | signoff antenna |
@@ -85,37 +115,47 @@ SIGNOFF FAIL at both levels, on one item.
 | Top clock pins, skew between an instance's `clk` and `axi_clk` | at most 25 ps | 11.1 and 0.6 ps at SS, 7.9 and -3.0 ps at FF (release: 11.2 and -6.9, 7.9 and -9.5 ps) | scripts/clock_report.tcl with `DESIGN=tpa_dual` and signoff's parasitics, [top_axi_routes](runs/top_axi_routes.rst), ecedd8f |
 | Flat timing across both levels | met | pass: setup +5.4 ps, hold +24.6 ps at SS and +10.4 ps at FF in func and shift, every loaded net annotated; pass again at ecedd8f, slacks not read | scripts/flat_timing.sh on signoff's netlists and the joined SPEF, [clean_signoff](runs/clean_signoff.rst), 759a532; [top_axi_routes](runs/top_axi_routes.rst), ecedd8f |
 | Liberty views with the block's derates | as in the block's sign-off | check margins derated: +13.2 to +28.7 ps of setup and +13.6 to +24.0 ps of hold added at SS, +8.3 to +16.7 and +8.5 to +14.5 ps at FF; clock-to-output arcs underated, latest path only (spread up to 24.8 ps at SS) | flow/scripts/write_liberty.tcl and derate_liberty.py, [view_derates](runs/view_derates.rst), ecedd8f |
+| Views never optimistic against flat timing | within 1 ps for the check each view serves | not met on a stand-in: setup and hold views of b4d46d7 optimistic by up to 3.5 ps on setup at the inputs at SS (2.3 ps at FF), pessimistic elsewhere; the routed comparison has not run (pending row `view_arcs`) | scripts/view_arcs.sh verdict on the block's global-route database and a stand-in top, [view_setup_hold](runs/view_setup_hold.rst), b4d46d7 |
+| Top's AXI bus over `u_channel1` | every net on the reserved M7 tracks | 111 of 111 nets cross on reserved tracks at global route (19 round and 3 round through a repeater before), worst slew 251.0 ps; estimates on early views, not yet routed in detail | flow/tpa_dual/scripts/check_axi_routes.tcl on the global route's guides, [top_axi_reserved](runs/top_axi_reserved.rst), b4d46d7 |
 
 ## Open items
 
 - The block's mutants check stays at 25 of 30 with 26 needed. The five
-  survivors change no port under any legal input, and the proofs that could
-  settle them stop at a fixed CPU limit that `patience` does not raise, which
-  signoff 1.6d did not change ([mutants](runs/mutants.rst)). This one row
+  survivors change no port under any legal input. The proofs of survivors 0,
+  6, 12 and 26 stop at a fixed CPU limit that `patience` does not raise, which
+  signoff 1.6d did not change when tried again, and those of survivor 21 end
+  at once on its inverted clock at a clock-gate cell. A search of 337,057
+  sectors with the model found none that makes survivor 12 visible
+  ([mutants](runs/mutants.rst), [survivor12_search](runs/survivor12_search.rst)). This one row
   keeps both levels OPEN (the top through its levels check) and fails
   `signoff run --release` at both.
 - The register skew is 84.5 ps at SS, against about 50 ps aimed for. The
   latest groups are clock gates with two buffer levels of their own, which
   the balance could not pull up the tree within 40 um.
-- Of the AXI bus of `u_channel0`, 19 of 71 north-bound inputs still go
-  round `u_channel1` through the channel at the die's west edge, 10 of them
-  over 200 um with less than 50 um of M7, longest 227.9 um (53, 45 and
-  369.5 um in the release). The cause, a global-route overflow loop that ran
-  all its rounds on pin gcells that no round can clear, is fixed in ecedd8f
-  ([top_axi_routes](runs/top_axi_routes.rst)). These per-net counts come from
-  a measurement script that is not in the repository and cannot be rebuilt
-  from it.
+- In the top built at ecedd8f, 19 of 71 north-bound AXI inputs of
+  `u_channel0` go round `u_channel1`, longest 227.9 um
+  ([top_axi_routes](runs/top_axi_routes.rst), counted by a script that is not
+  in the repository). b4d46d7 routes every net of the bus across on the
+  reserved tracks and adds `check_axi_routes.tcl` to the top's flow, which
+  counts them from the database. That fix has been shown at global route on
+  early views only: its detailed route has not finished, the check has not
+  yet passed on routed wires, and the top has not been built on the block's
+  final views ([top_axi_reserved](runs/top_axi_reserved.rst)).
 - The block's ECO router passes over the whole block however few nets
   changed, 55 minutes of the clean run on twelve threads.
-- The block's Liberty views now carry the block's derates in their setup and
-  hold margins ([view_derates](runs/view_derates.rst)). Their delay arcs, from
-  a clock pin to an output, are underated and keep only the latest path, so a
-  top that times hold at the block's outputs on the views is optimistic by
-  the clock-to-output spread, up to 24.8 ps at SS and 13.3 ps at FF. The
-  comparison of the views with flat timing after the fix ran (scripts/view_arcs.sh,
-  status 0) but its figures were not read before the machine that held the
-  build was replaced, so it is not recorded. Sign a top off with flat timing,
-  which times the block's netlist.
+- The single views of the release and of ecedd8f are optimistic for hold by
+  the clock-to-output spread, up to 24.8 ps at SS and 13.3 ps at FF
+  ([view_derates](runs/view_derates.rst)); their comparison with flat timing
+  after the derate fix was never read. b4d46d7 replaces them with a setup and
+  a hold view at each corner. On a stand-in top with estimated parasitics
+  those are pessimistic everywhere but on setup at the block's inputs, where
+  the lumped clock-pin load leaves them optimistic by up to 3.5 ps at SS,
+  against the comparison's 1 ps tolerance, so `scripts/view_arcs.sh` and with
+  it `make signoff` are expected to fail on that item (pending row
+  `view_arcs`). The comparison on a routed block and top has not run. Sign a
+  top off with flat timing, which times the block's netlist.
+- The hand-off SDCs of b4d46d7 were written and read alone only on the
+  block's global-route database. `make handoff` has not run with them.
 - The figures of ecedd8f come from a build in the release's clone, not from a
   clean run, and no `signoff run --release` was run on it. runs/signoff.csv
   holds the release run's figures.
@@ -174,13 +214,14 @@ Other targets:
 | `make cases` | regenerates the test sectors in tests/cases from the model |
 | `make synth`, `floorplan`, `place`, `repair`, `detail` | the block's flow stages, each rerun when its inputs' content changes |
 | `make -C flow cts global_route detail_route eco finish` | the block's stages after placement, to the final database and GDS |
-| `make -C flow views` | the hand-off views: LEF with the reserved M7 tracks open, Liberty at SS, TT and FF, SPEF, netlist, GDS and constraints |
+| `make -C flow views` | the hand-off views: LEF with the reserved M7 tracks open, setup and hold Liberty views at SS, TT and FF, SPEF, netlist, GDS and constraints with the port budgets resolved |
 | `make -C flow/tpa_dual layout` | the top's layout on the block's views |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff` at both levels and the own checks (about 4 h 20 min on fifteen cores); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make own-checks` | the SLVT share, outline, clock and summed IR checks on what is built |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` at both levels and the own checks, among them the scan flush, the four-state reset check, flat timing and the view comparison (about 4 h 20 min on fifteen cores at 759a532); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make own-checks` | the SLVT share, outline, clock, summed IR, scan flush, four-state reset, flat timing and view checks on what is built |
 | `make throughput` | the workload's adaptation cycles at TAPS 12, 16 and 18 against the 24,000-cycle bound |
 | `make handoff` | every hand-off view of both levels in build/handoff, with a manifest |
-| `scripts/flat_timing.sh`, `scripts/view_arcs.sh` | flat timing of both levels on signoff's netlists and parasitics, and the block's views set against it net by net |
+| `make flat-timing`, `make view-arcs` | flat timing of both levels on signoff's netlists and parasitics, and the block's views set against it net by net, failing on a view optimistic by over 1 ps |
+| `make -C flow/tpa_dual axi_routes` | the check of the top's AXI bus on the reserved M7 tracks over `u_channel1`, which the top's finish stage needs |
 
 The project needs these installed tools: `signoff` (the project's sign-off
 command), OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
