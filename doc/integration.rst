@@ -304,11 +304,11 @@ the instances. The top drives each of the 69 inputs of the bus from a BUFx2
 margin. Each output is driven by the block's own BUFx8 at its pin, which
 reaches a repeater (a BUFx3, on one net a BUFx2) in the channel's top row
 above the pin, and that repeater drives the crossing. Two outputs drive the
-crossing straight from the BUFx8. On early views of the block and the global
-route's parasitics, the worst slew on the bus was 251.0 ps at
-``u_channel0/s_axi_awaddr[13]`` at SS, against 320 ps (run
-``top_axi_reserved``). These are estimates, since the top has not yet been
-built on the block's final views. A top with a longer crossing or a weaker
+crossing straight from the BUFx8. On early views of the block, the worst slew
+on the bus was 251.0 ps at ``u_channel0/s_axi_awaddr[13]`` at SS with the
+global route's parasitics, and the routed top's worst slew on its own
+extraction was 285.3 ps, against 320 ps (run ``top_axi_reserved``). These are
+estimates, since the top has not yet been built on the block's final views. A top with a longer crossing or a weaker
 driver must size the driver on its own extraction, because no repeater can
 stand over the instance.
 

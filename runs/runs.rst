@@ -230,13 +230,13 @@ run is the file named in the first column.
      - n/a
    * - `top_axi_reserved`_ (``tpa_dual``, early views)
      - ab0a8da
-     - top to global route on early block views, AXI bus routed again alone, b4d46d7
-     - +35.9 at the global route, before the bus's own route
+     - top to the finish stage on early block views, AXI bus routed again alone, b4d46d7
+     - +69.6 at the finish
      - n/a
-     - +20.2 FF
+     - +12.5 SS, +13.8 FF
      - 0 congested gcells after the bus's route; the stage's check bypassed for a repair net that the early views give
-     - 111 of 111 bus nets on reserved tracks; worst slew 251.0 ps (estimate)
-     - n/a
+     - 0 router violations; 111 of 111 bus nets on reserved tracks; worst slew 285.3 ps (estimates)
+     - 4,408 top cells, 586.2 um2
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement_taps16: placement_taps16.rst

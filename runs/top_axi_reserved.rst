@@ -181,18 +181,44 @@ channel, and stopped at the stage's overflow check on the 179 gcells of
    tpa_dual: 6 of 185 congested gcells at the instances' sample ports
    Error: global_route.tcl, 70 global route left 179 congested gcells away from the sample ports
 
+Detailed route
+--------------
+
+``early_fix2`` was then routed to the end on eight threads from its
+global-route database, with the committed ``detail_route.tcl`` and
+``check_axi_routes.tcl``. The router reached 0 violations in four passes
+(796, 70, 23, 0), the slew sizing on the stage's extraction resized no cell,
+the clock balance added four delay buffers, and 7 rerouted nets left 0
+violations, in 4,063 s. The check then passed on the routed wires::
+
+   check_axi_routes: nets 357
+   check_axi_routes: crossing 111
+   check_axi_routes: round 0
+   check_axi_routes: off_track 0
+   check_axi_routes: longest_um 191.1 net542
+   check_axi_routes: total_wire_um 19239.6
+   check_axi_routes: PASS, 111 nets cross u_channel1 on the reserved M7 tracks
+
+A copy of that database with ``s_axi_araddr[0]`` rerouted round
+``u_channel1`` through the west channel (a scratch script, not in the repository, that rewrites the
+net's wire) failed it, with status 1::
+
+   check_axi_routes: FAIL net498                       s_axi_araddr[0]         193.3    0.0    0.0   27.9  165.5    0.0    0.0     0.0    168.5   1.15 round
+
+The finish stage on the routed database gave setup +69.6 ps at SS and hold
++12.5 ps at SS and +13.8 ps at FF, 4,408 cells and 586.2 um2. On the finish
+stage's extraction at SS, with the test controls free, the worst slew of the
+top is 285.3 ps at ``_3595_/B`` against 320 ps (310.5 ps in
+`top_axi_routes`_, on the block's final views). These figures rest on early
+views and are estimates.
+
 Open
 ----
 
-- No detailed route with the fix has finished. ``early_fix2`` was started
-  with ``DETAIL_ROUTE_END_ITER=1`` at 23:20, and its first pass ended with 796
-  violations (mostly M2 and M3, 1 on M7) and went on to a second pass. The
-  earlier trial ``early_fix``, with the repeaters in the north margin, ended
-  its first pass with 783. No detailed route of the before flow was run on these
-  views, so what part of that count the views give was not found. The check has
-  therefore not yet
-  passed on routed wires, nor failed on a routed database whose bus goes round.
-  That run's ``6_routed.odb`` is the first routed database to check.
+- The first pass of the detailed route left 796 violations, where the
+  release's top left 0 after its first pass. No detailed route of the before
+  flow was run on these views, so what part of that count the early views give
+  was not found. The router cleared them in four passes.
 - The top has not been built on the block's final views, and the figures at
   the finish stage, the top's extracted worst slew and sign-off's are not
   measured. Every figure here rests on early views.

@@ -67,10 +67,10 @@ $master setType BLOCK
 set added [balance_routed_clocks]
 
 # Size up drivers against slew on the extracted route
-# The AXI nets of u_channel0 run about 350 um round u_channel1, down the west
-# channel between the die's edge and the instances, and there the extracted
-# capacitance is up to 1.4 times the global route's estimate, so the global-route
-# stage's repair with a margin of 20% left nine pins over the limit. They are
+# The extracted capacitance of the top's long nets came out up to 1.4 times the
+# global route's estimate, so the global-route stage's repair with a margin of 20%
+# left nine pins over the limit when the AXI bus of u_channel0 went round
+# u_channel1. They are
 # sized up here on this stage's extraction, with a margin of 5% as in the block's
 # ECO, and only the resized cells may move. The test controls are freed from case
 # analysis, since signoff judges slew in every mode.

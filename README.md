@@ -54,7 +54,7 @@ Commits 4a7f783 and b4d46d7 change the views, the top's flow and
 
 These changes have been run only on development databases: the views on the
 block's global-route database with estimated parasitics and a stand-in top,
-and the top's flow through its global route on early views of the block.
+and the top's flow to its finish stage on early views of the block.
 Neither level has been built with them to GDS, and no figure in the table
 below comes from them unless its row says so. The next clean
 `make signoff SIGNOFF_FLAGS=--record` is to build and record them.
@@ -116,7 +116,7 @@ wire (48,776 um), and the top's route since ecedd8f gives 587.09 um2 and
 | Flat timing across both levels | met | pass: setup +5.4 ps, hold +24.6 ps at SS and +10.4 ps at FF in func and shift, every loaded net annotated; pass again at ecedd8f, slacks not read | scripts/flat_timing.sh on signoff's netlists and the joined SPEF, [clean_signoff](runs/clean_signoff.rst), 759a532; [top_axi_routes](runs/top_axi_routes.rst), ecedd8f |
 | Liberty views with the block's derates | as in the block's sign-off | check margins derated: +13.2 to +28.7 ps of setup and +13.6 to +24.0 ps of hold added at SS, +8.3 to +16.7 and +8.5 to +14.5 ps at FF; clock-to-output arcs underated, latest path only (spread up to 24.8 ps at SS) | flow/scripts/write_liberty.tcl and derate_liberty.py, [view_derates](runs/view_derates.rst), ecedd8f |
 | Views never optimistic against flat timing | within 1 ps for the check each view serves | not met on a stand-in: setup and hold views of b4d46d7 optimistic by up to 3.5 ps on setup at the inputs at SS (2.3 ps at FF), pessimistic elsewhere; the routed comparison has not run (pending row `view_arcs`) | scripts/view_arcs.sh verdict on the block's global-route database and a stand-in top, [view_setup_hold](runs/view_setup_hold.rst), b4d46d7 |
-| Top's AXI bus over `u_channel1` | every net on the reserved M7 tracks | 111 of 111 nets cross on reserved tracks at global route (19 round and 3 round through a repeater before), worst slew 251.0 ps; estimates on early views, not yet routed in detail | flow/tpa_dual/scripts/check_axi_routes.tcl on the global route's guides, [top_axi_reserved](runs/top_axi_reserved.rst), b4d46d7 |
+| Top's AXI bus over `u_channel1` | every net on the reserved M7 tracks | 111 of 111 nets cross on reserved tracks after the detailed route (0 violations), longest 191.1 um; before, at global route, 19 went round and 3 round through a repeater; top's worst slew 285.3 ps, setup +69.6 ps, hold +12.5 / +13.8 ps; estimates on early block views | flow/tpa_dual/scripts/check_axi_routes.tcl on the routed top, [top_axi_reserved](runs/top_axi_reserved.rst), b4d46d7 |
 
 ## Open items
 
@@ -137,10 +137,12 @@ wire (48,776 um), and the top's route since ecedd8f gives 587.09 um2 and
   ([top_axi_routes](runs/top_axi_routes.rst), counted by a script that is not
   in the repository). b4d46d7 routes every net of the bus across on the
   reserved tracks and adds `check_axi_routes.tcl` to the top's flow, which
-  counts them from the database. That fix has been shown at global route on
-  early views only: its detailed route has not finished, the check has not
-  yet passed on routed wires, and the top has not been built on the block's
-  final views ([top_axi_reserved](runs/top_axi_reserved.rst)).
+  counts them from the database. That fix has been shown on early views of the
+  block only, where the routed bus passed the check and a copy with one net
+  rerouted round failed it. The top has not been built with it on the block's
+  final views, and its global-route overflow check was bypassed for those
+  runs, since the early views leave one repair net congested
+  ([top_axi_reserved](runs/top_axi_reserved.rst)).
 - The block's ECO router passes over the whole block however few nets
   changed, 55 minutes of the clean run on twelve threads.
 - The single views of the release and of ecedd8f are optimistic for hold by
