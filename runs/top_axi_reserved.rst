@@ -212,6 +212,13 @@ top is 285.3 ps at ``_3595_/B`` against 320 ps (310.5 ps in
 `top_axi_routes`_, on the block's final views). These figures rest on early
 views and are estimates.
 
+.. image:: top_axi_reserved.png
+
+The routed top of ``early_fix2``, drawn by ``flow/scripts/picture.tcl`` with
+``PICTURE_ROUTES=1``: the bus's M7 wires run straight up over ``u_channel1``
+(north) from the channel between the instances to the slices in the north
+margin, and none runs down the west channel.
+
 Open
 ----
 
