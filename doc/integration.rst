@@ -54,8 +54,8 @@ Timing views
 
 Each corner has two Liberty views of the cell ``tpa``, written in one session
 with only that corner loaded. Time setup on the setup view and hold on the
-hold view. They share their check margins and insertion delays, and differ
-in the arcs from a clock pin to an output:
+hold view. They share their hold margins and insertion delays, and differ in
+the setup margins and in the arcs from a clock pin to an output:
 
 .. list-table::
    :header-rows: 1
@@ -64,12 +64,15 @@ in the arcs from a clock pin to an output:
    * - Item
      - Setup view
      - Hold view
-   * - Setup and hold margins at the inputs
+   * - Setup margins at the inputs
+     - worst path, the block's derates, the clock pin's lag added
+     - worst path, the block's derates
+   * - Hold margins at the inputs
      - worst path, the block's derates
      - the same
    * - Clock to output
      - latest path, late derate
-     - earliest path, early derate
+     - earliest path, early derate, the clock pin's lag taken off
    * - ``min_clock_tree_path``
      - earliest register, early derate
      - the same
@@ -89,6 +92,22 @@ model's arcs again, once as the model was timed, where every figure must
 come out equal to the model's within 0.05 ps, and once with the derates at
 every slew of the tables, and ``flow/scripts/derate_liberty.py`` writes the
 views from those figures.
+
+A view carries each clock pin's net as one capacitance (15.2 fF at ``clk``
+and 5.5 fF at ``axi_clk`` on the block's global-route database), so your
+driver sees the whole load at the pin. Flat, the same driver sees the block's
+clock wire behind the pin, and the clock reaches the registers earlier. On a
+stand-in top with a BUFx12 at each clock pin, the capture clock reached the
+pin 2.9 ps later on the views than flat (run ``view_setup_hold``). The setup
+view therefore adds that lag to every setup margin of the clock, and the hold
+view takes it from every clock-to-output arc of the clock.
+``flow/scripts/clock_pin_load.tcl`` times the lag at each corner for a BUFx4,
+BUFx8, BUFx12 and BUFx16f at the pin, with 10 to 80 ps at the driver's input,
+once through the routed clock wire and once into the lumped pin load
+followed by the views' own insertion tables, and the largest lag of each
+clock is the figure used. At SS on that database it was 4.2 ps at ``clk`` and
+1.0 ps at ``axi_clk``. Drive a clock pin with one of these buffers, or add
+your own margin for a weaker driver.
 
 The setup margins of ``rst_n`` and ``axi_aresetn`` are their delay to the
 first synchronizer stage and that stage's setup time, without the clock's

@@ -8,7 +8,8 @@ VIEWS_LEF_INPUTS := $(RUN_DIR)/final.odb $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/sc
 VIEWS_SPEF_INPUTS := $(RUN_DIR)/final.odb $(FLOW_DIR)/scripts/write_spef.tcl
 VIEWS_LIBERTY_INPUTS := $(RUN_DIR)/final.odb $(VIEWS_DIR)/tpa.spef $(FLOW_DIR)/settings.tcl \
   $(FLOW_DIR)/constraints/tpa_views.sdc $(FLOW_DIR)/constraints/tpa_func.sdc \
-  $(FLOW_DIR)/scripts/write_liberty.tcl $(FLOW_DIR)/scripts/derate_liberty.py /opt/signoff/sdc.tcl
+  $(FLOW_DIR)/scripts/write_liberty.tcl $(FLOW_DIR)/scripts/clock_pin_load.tcl $(FLOW_DIR)/scripts/derate_liberty.py \
+  /opt/signoff/sdc.tcl
 VIEWS_SDC_INPUTS := $(RUN_DIR)/final.odb $(VIEWS_DIR)/tpa.spef $(FLOW_DIR)/settings.tcl \
   $(FLOW_DIR)/constraints/tpa_func.sdc $(FLOW_DIR)/constraints/tpa_scan_shift.sdc /opt/signoff/sdc.tcl \
   $(FLOW_DIR)/scripts/write_handoff_sdc.tcl $(FLOW_DIR)/scripts/check_handoff_sdc.tcl
@@ -36,18 +37,30 @@ $(VIEWS_DIR)/tpa.spef: $(RUN_DIR)/views_spef.sum | $(VIEWS_DIR)/tpa.lef
 	@test -s $@ -a $@ -nt $<
 
 # Setup and hold views, one corner a session
+# The tables and the clock pins are timed in two sessions, since the clock pins' timing
+# replaces the clock nets' parasitics. A failed write leaves neither view behind.
+derate_views = python3 $(FLOW_DIR)/scripts/derate_liberty.py $(RUN_DIR)/tpa_$(1)_model.lib \
+  $(RUN_DIR)/tpa_$(1)_timing_plain.txt $(RUN_DIR)/tpa_$(1)_timing_derated.txt $(RUN_DIR)/tpa_$(1)_clock_pin_load.txt \
+  $(VIEWS_DIR)/tpa_$(1)_setup.lib $(VIEWS_DIR)/tpa_$(1)_hold.lib 2>&1 | tee $(LOG_DIR)/views_$(1)_derate.log \
+  || { rm -f $(VIEWS_DIR)/tpa_$(1)_setup.lib $(VIEWS_DIR)/tpa_$(1)_hold.lib; exit 1; }
 $(VIEWS_DIR)/tpa_slow_setup.lib $(VIEWS_DIR)/tpa_slow_hold.lib &: $(RUN_DIR)/views_liberty.sum
 	CORNER=slow $(OPENROAD) $(FLOW_DIR)/scripts/write_liberty.tcl 2>&1 | tee $(LOG_DIR)/views_slow.log
+	CORNER=slow $(OPENROAD) $(FLOW_DIR)/scripts/clock_pin_load.tcl 2>&1 | tee $(LOG_DIR)/views_slow_clock_pins.log
+	$(call derate_views,slow)
 	@test -s $(VIEWS_DIR)/tpa_slow_setup.lib -a $(VIEWS_DIR)/tpa_slow_setup.lib -nt $< \
 	  -a -s $(VIEWS_DIR)/tpa_slow_hold.lib -a $(VIEWS_DIR)/tpa_slow_hold.lib -nt $<
 
 $(VIEWS_DIR)/tpa_fast_setup.lib $(VIEWS_DIR)/tpa_fast_hold.lib &: $(RUN_DIR)/views_liberty.sum | $(VIEWS_DIR)/tpa_slow_setup.lib
 	CORNER=fast $(OPENROAD) $(FLOW_DIR)/scripts/write_liberty.tcl 2>&1 | tee $(LOG_DIR)/views_fast.log
+	CORNER=fast $(OPENROAD) $(FLOW_DIR)/scripts/clock_pin_load.tcl 2>&1 | tee $(LOG_DIR)/views_fast_clock_pins.log
+	$(call derate_views,fast)
 	@test -s $(VIEWS_DIR)/tpa_fast_setup.lib -a $(VIEWS_DIR)/tpa_fast_setup.lib -nt $< \
 	  -a -s $(VIEWS_DIR)/tpa_fast_hold.lib -a $(VIEWS_DIR)/tpa_fast_hold.lib -nt $<
 
 $(VIEWS_DIR)/tpa_typical_setup.lib $(VIEWS_DIR)/tpa_typical_hold.lib &: $(RUN_DIR)/views_liberty.sum | $(VIEWS_DIR)/tpa_fast_setup.lib
 	CORNER=typical $(OPENROAD) $(FLOW_DIR)/scripts/write_liberty.tcl 2>&1 | tee $(LOG_DIR)/views_typical.log
+	CORNER=typical $(OPENROAD) $(FLOW_DIR)/scripts/clock_pin_load.tcl 2>&1 | tee $(LOG_DIR)/views_typical_clock_pins.log
+	$(call derate_views,typical)
 	@test -s $(VIEWS_DIR)/tpa_typical_setup.lib -a $(VIEWS_DIR)/tpa_typical_setup.lib -nt $< \
 	  -a -s $(VIEWS_DIR)/tpa_typical_hold.lib -a $(VIEWS_DIR)/tpa_typical_hold.lib -nt $<
 

@@ -191,6 +191,69 @@ netlist, 7785.1831 ps on the database``); ``scripts/compare_view_arcs.py`` on
 a net optimistic by 1.5 ps, on nets on one side only and on a net untimed on
 the views.
 
+Clock pin load
+--------------
+
+The last optimism of the first views came from the clock pins. On a view the
+top's driver sees the pin's net as one capacitance, so its output rises more
+slowly than at the near end of the block's clock wire, which flat timing reads
+behind the pin. ``clk``'s net on this database runs from the pin to two
+BUFx12 inputs with 12.9 fF of wire (``report_net clk``)::
+
+   Wire capacitance: 12.892-12.892
+   Total capacitance: 14.609-15.215
+
+A BUFx12 at the pin with 20 ps at its input gave, at SS with the block's
+derates, the earliest ``clk`` register at 260.4 ps through the routed wire.
+Into the lumped 15.2 fF the same driver gave 8.4 ps at the pin with a 24.6 ps
+slew, and the setup view's earliest insertion at that slew is 255.4 ps, so
+263.8 ps, 3.4 ps after flat timing. That is the 2.9 to 3.5 ps seen on the
+wrapper.
+
+``flow/scripts/clock_pin_load.tcl`` now times that lag in a session of its own
+at each corner, for a BUFx4, BUFx8, BUFx12 and BUFx16f at each clock pin with
+10, 20, 40 and 80 ps at the driver's input. It times the registers through the
+routed wire, then reads a SPEF that lumps each clock net into the model's pin
+capacitance and times the driver into it. ``flow/scripts/derate_liberty.py``
+adds each driver's pin arrival to the views' own insertion table at the pin
+slew, takes the largest lag of each clock over drivers, slews and the earliest
+and latest register, and adds it to that clock's setup margins in the setup
+view and takes it from that clock's clock-to-output arcs in the hold view, the
+two checks for which a later clock at the pin is optimistic. On the
+global-route database::
+
+   derate_liberty: clock pin load of axi_clk: views +1.00 ps behind flat timing at worst (BUFx4_ASAP7_75t_L at 20 ps, min), added to its setup margins and taken from its hold arcs
+   derate_liberty: clock pin load of clk: views +4.23 ps behind flat timing at worst (BUFx4_ASAP7_75t_L at 10 ps, min), added to its setup margins and taken from its hold arcs
+
+and at FF 3.65 ps at ``clk`` and 0.59 ps at ``axi_clk``. The views so written
+were set against the same flat figures of the wrapper, at SS and FF, and no
+net is now optimistic by over 1 ps::
+
+   view_arcs: SS setup input: 77 nets, views minus flat median -1.4 ps, min -42.3, worst -0.3 ps at u_block/scan_in[7] (views 2008.6, flat 2009.0), 0 over 1 ps
+   view_arcs: SS hold output: 71 nets, views minus flat median -21.4 ps, min -28.5, worst -19.4 ps at u_block/coef_value[8] (views 311.4, flat 330.8), 0 over 1 ps
+   view_arcs: SS no net optimistic by over 1 ps
+   view_arcs: FF setup input: 77 nets, views minus flat median -1.7 ps, min -24.2, worst -0.2 ps at u_block/scan_in[7] (views 1981.6, flat 1981.9), 0 over 1 ps
+   view_arcs: FF no net optimistic by over 1 ps
+
+.. list-table:: Wrapper, setup at the block's inputs, views minus flat (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Views without the lag, median / worst / nets over 1 ps
+     - Views with the lag, median / worst / nets over 1 ps
+   * - SS
+     - +0.7 / +3.5 / 38 of 77
+     - -1.4 / -0.3 / 0 of 77
+   * - FF
+     - +0.4 / +2.3 / 38 of 77
+     - -1.7 / -0.2 / 0 of 77
+
+The other six rows of the table above are unchanged but for the hold outputs,
+now 0.6 to 4.2 ps more pessimistic. ``flow/scripts/derate_liberty.py`` was
+seen to fail, and write neither view, on clock pin figures with a lumped line
+missing (``the flat and the lumped figures do not pair up``), with a short
+line, without ``axi_clk`` and with no file.
+
 What was not done
 -----------------
 
@@ -199,10 +262,11 @@ What was not done
   was not run: the build had not reached it. The figures above rest on
   parasitics estimated from the global routes and on a wrapper in place of the
   top, so they are estimates of the routed comparison.
-- The new views are still optimistic on setup at the block's inputs by up to
-  3.5 ps at SS and 2.3 ps at FF in the wrapper, from the lumped capacitance of
-  the clock pins. The views would need the clock pins timed behind a
-  reference driver, less that driver's delay into the lumped load, to close it.
+- The lag of the clock pins is timed for the four buffers above, each right
+  at the pin. A top wire between driver and pin, or another driver, was not
+  timed.
+- The clock pin figures cover the rising edge, the edge of every check and
+  clock-to-output arc in the views.
 - The typical views were written on the global-route database too, with
   every figure reproducing the model, but were not compared with anything.
 - The top's flow was not rerun on the new views. Its balance target is the

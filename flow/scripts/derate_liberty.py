@@ -10,13 +10,21 @@ Their clock-to-output arcs differ: the setup view carries the latest path with t
 late derate, the hold view the earliest path with the early derate, each as a
 table over the clock pin slew and the load.
 
+A view lumps the clock pin's net into the pin's capacitance, so a top's driver
+reaches the pin later than flat timing, where the block's clock wire lies behind
+the pin. flow/scripts/clock_pin_load.tcl times a set of drivers both ways, and the
+largest lag of each clock, through the views' own insertion tables, is added to
+that clock's setup margins in the setup view and taken from its clock-to-output
+arcs in the hold view.
+
 It fails, and writes nothing, when a line of either figure file does not parse,
 when the model has an arc of a type it does not know or a table where a scalar
 stands, when an arc of the model lacks a figure or a table point, when a figure
 matches no arc, or when an underated figure differs from the model's value by more
-than TOLERANCE_PS (the timing did not reproduce the model).
+than TOLERANCE_PS (the timing did not reproduce the model), or when the clock
+pin figures do not parse, lack a pair or cover no clock of the model.
 
-Usage: derate_liberty.py MODEL_LIB PLAIN_FIGURES DERATED_FIGURES SETUP_LIB HOLD_LIB
+Usage: derate_liberty.py MODEL_LIB PLAIN_FIGURES DERATED_FIGURES PIN_LOAD_FIGURES SETUP_LIB HOLD_LIB
 """
 
 import re
@@ -66,6 +74,51 @@ def read_figures(path):
     if not figures:
         raise DerateError(f"{path}: no figure")
     return figures
+
+
+# Clock pin figures
+# flat CLOCK DRIVER DRIVER_SLEW min|max REGISTER_ARRIVAL
+# lumped CLOCK DRIVER DRIVER_SLEW min|max PIN_ARRIVAL PIN_SLEW
+def read_pin_load(path):
+    flat, lumped = {}, {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.split()
+            size = {"flat": 6, "lumped": 7}.get(fields[0] if fields else None)
+            if size is None or len(fields) != size or fields[4] not in ("min", "max"):
+                raise DerateError(f"{path}:{number}: unparsed line: {line.rstrip()}")
+            try:
+                key = (fields[1], fields[2], float(fields[3]), fields[4])
+                values = tuple(float(text) for text in fields[5:])
+            except ValueError:
+                raise DerateError(f"{path}:{number}: unparsed figure: {line.rstrip()}")
+            target = flat if fields[0] == "flat" else lumped
+            if key in target:
+                raise DerateError(f"{path}:{number}: figure given twice: {line.rstrip()}")
+            target[key] = values
+    if not flat or set(flat) != set(lumped):
+        raise DerateError(f"{path}: the flat and the lumped figures do not pair up")
+    return flat, lumped
+
+
+# Lag of the views' clock behind flat timing, for each clock
+def pin_load_guard(flat, lumped, derated, clock_slews, clocks):
+    guards = {}
+    for key in sorted(flat):
+        clock, driver, slew, kind = key
+        if clock not in clocks:
+            raise DerateError(f"clock pin figures for {clock}, which the model does not have")
+        arrival, pin_slew = lumped[key]
+        tree = [derated.get(("tree", clock, kind, "rise", point)) for point in clock_slews]
+        if None in tree:
+            raise DerateError(f"no derated insertion delay of {clock} for the clock pin figures")
+        lag = arrival + interpolate(clock_slews, tree, pin_slew) - flat[key][0]
+        if clock not in guards or lag > guards[clock][0]:
+            guards[clock] = (lag, f"{driver} at {slew:g} ps, {kind}")
+    missing = sorted(set(clocks) - set(guards))
+    if missing:
+        raise DerateError(f"no clock pin figures for {', '.join(missing)}")
+    return {clock: (max(0.0, lag), where) for clock, (lag, where) in guards.items()}
 
 
 def axis(figures, record, position):
@@ -178,13 +231,15 @@ def check_reproduced(label, plain, value):
         raise DerateError(f"{label}: underated figure {plain:.5f} ps differs from the model's {value:.5f} ps")
 
 
-def build(model, plain, derated):
+def build(model, plain, derated, pin_load):
     data_slews = axis(derated, "margin", 5)
     clock_slews = axis(derated, "arrival", 5)
     if axis(derated, "margin", 6) != clock_slews or axis(derated, "tree", 4) != clock_slews:
         raise DerateError("the derated figures do not share one set of clock slews")
     if len(data_slews) < 2 or len(clock_slews) < 2:
         raise DerateError("the derated figures cover fewer than two pin slews")
+    clocks = {group["pin"] for group in model.groups if group["type"] in TREE_TYPES}
+    guards = pin_load_guard(*pin_load, derated, clock_slews, clocks)
     used_plain, used_derated = set(), set()
     replacements = {view: {} for view in VIEWS}
     edge_templates = {}
@@ -211,9 +266,11 @@ def build(model, plain, derated):
             rows = [[lookup(derated, base + (data, clock), used_derated) for clock in clock_slews]
                     for data in data_slews]
             summary[f"{kind} margin"].append((rows[0][0] - group["values"][0], label))
-            text = [f"{indent}{group['table']}({CHECK_TEMPLATE}) {{",
-                    f"{indent}  values({table_values(rows)});", f"{indent}}}"]
             for view in VIEWS:
+                guard = guards[group["related"]][0] if (view, kind) == ("setup", "setup") else 0.0
+                values = [[value + guard for value in row] for row in rows]
+                text = [f"{indent}{group['table']}({CHECK_TEMPLATE}) {{",
+                        f"{indent}  values({table_values(values)});", f"{indent}}}"]
                 replacements[view][group["start"]] = (group["end"], text)
         elif group["type"] in TREE_TYPES:
             if group["template"] != "scalar" or len(group["values"]) != 1:
@@ -244,7 +301,9 @@ def build(model, plain, derated):
             check_reproduced(label, latest, interpolate(loads, group["values"], load))
             edge_templates[group["template"]] = loads
             for view, kind in (("setup", "late"), ("hold", "early")):
-                shifts = [lookup(derated, base + (kind, rf, slew), used_derated) - latest for slew in clock_slews]
+                guard = guards[group["related"]][0] if view == "hold" else 0.0
+                shifts = [lookup(derated, base + (kind, rf, slew), used_derated) - latest - guard
+                          for slew in clock_slews]
                 rows = [[value + shift for value in group["values"]] for shift in shifts]
                 summary[f"{view} arc"].append((shifts[0], label))
                 text = [f"{indent}{group['table']}(view_edge_{group['template']}) {{",
@@ -280,7 +339,7 @@ def build(model, plain, derated):
             f'    index_2("{number_list(loads)}");',
             "  }",
         ]
-    return replacements, templates, summary, (data_slews, clock_slews)
+    return replacements, templates, summary, (data_slews, clock_slews), guards
 
 
 # Underated latest insertion delay at an ideal pin slew, as the model gives it
@@ -320,18 +379,21 @@ def render(model, replacements, templates, view, comment):
     header = (f"/* {view.capitalize()} view, generated by flow/scripts/derate_liberty.py from write_timing_model's "
               f"model: check margins and insertion delay with the block's sign-off derates, "
               f"{'latest' if view == 'setup' else 'earliest'} clock-to-output paths with the "
-              f"{'late' if view == 'setup' else 'early'} derate */")
+              f"{'late' if view == 'setup' else 'early'} derate, "
+              f"{'setup margins' if view == 'setup' else 'clock-to-output arcs'} moved by the lag of the "
+              f"lumped clock pin load */")
     return "\n".join([header, comment] + lines) + "\n"
 
 
 def main():
-    if len(sys.argv) != 6:
+    if len(sys.argv) != 7:
         print(__doc__)
         return 2
-    model_path, plain_path, derated_path, setup_path, hold_path = sys.argv[1:]
+    model_path, plain_path, derated_path, pin_load_path, setup_path, hold_path = sys.argv[1:]
     try:
         model = Model(model_path)
-        replacements, templates, summary, slews = build(model, read_figures(plain_path), read_figures(derated_path))
+        replacements, templates, summary, slews, guards = build(
+            model, read_figures(plain_path), read_figures(derated_path), read_pin_load(pin_load_path))
         comment = balance_comment(model)
         texts = {view: render(model, replacements[view], templates, view, comment) for view in VIEWS}
     except (DerateError, OSError) as error:
@@ -349,6 +411,9 @@ def main():
         print(f"derate_liberty: {name}s at the smallest slews less the model's: {len(values)}, "
               f"min {values[0][0]:+.1f} ps, median {statistics.median(v for v, _ in values):+.1f} ps, "
               f"max {values[-1][0]:+.1f} ps at {values[-1][1]}")
+    for clock, (guard, where) in sorted(guards.items()):
+        print(f"derate_liberty: clock pin load of {clock}: views {guard:+.2f} ps behind flat timing "
+              f"at worst ({where}), added to its setup margins and taken from its hold arcs")
     print(f"derate_liberty: wrote {setup_path} and {hold_path}")
     return 0
 

@@ -191,12 +191,8 @@ unset_timing_derate
 set plain_file $run_dir/tpa_${corner}_timing_plain.txt
 write_tables $plain_file 0 0 {}
 
-# Write both views from the model and the tables
+# Remove the views of an earlier run
+# flow/scripts/clock_pin_load.tcl times the clock pins next, in a session of its own,
+# and flow/scripts/derate_liberty.py then writes both views.
 foreach check {setup hold} { file delete -force $views_dir/tpa_${corner}_$check.lib }
-if {[catch {exec python3 $flow_dir/scripts/derate_liberty.py $model_lib $plain_file $derated_file \
-              $views_dir/tpa_${corner}_setup.lib $views_dir/tpa_${corner}_hold.lib} result]} {
-  foreach check {setup hold} { file delete -force $views_dir/tpa_${corner}_$check.lib }
-  error "tpa: views $corner: derate_liberty.py failed: $result"
-}
-puts $result
-puts "tpa: views $corner liberty runtime_s [expr {[clock seconds] - $stage_start}]"
+puts "tpa: views $corner tables written in [expr {[clock seconds] - $stage_start}] s"

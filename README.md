@@ -40,7 +40,10 @@ Commits 4a7f783 and b4d46d7 change the views, the top's flow and
 
 - The block's Liberty views are now a setup view and a hold view at each
   corner, and `scripts/view_arcs.sh` gives a verdict
-  ([view_setup_hold](runs/view_setup_hold.rst)).
+  ([view_setup_hold](runs/view_setup_hold.rst)). A later commit adds the lag
+  of the lumped clock pin load to the setup view's margins and takes it from
+  the hold view's clock-to-output arcs, timed by
+  `flow/scripts/clock_pin_load.tcl`.
 - The hand-off SDCs are written with every port budget resolved and read
   without the sign-off installation's `sdc.tcl`.
 - The top routes every net of `u_channel0`'s AXI bus across `u_channel1` on
@@ -115,7 +118,7 @@ wire (48,776 um), and the top's route since ecedd8f gives 587.09 um2 and
 | Top clock pins, skew between an instance's `clk` and `axi_clk` | at most 25 ps | 11.1 and 0.6 ps at SS, 7.9 and -3.0 ps at FF (release: 11.2 and -6.9, 7.9 and -9.5 ps) | scripts/clock_report.tcl with `DESIGN=tpa_dual` and signoff's parasitics, [top_axi_routes](runs/top_axi_routes.rst), ecedd8f |
 | Flat timing across both levels | met | pass: setup +5.4 ps, hold +24.6 ps at SS and +10.4 ps at FF in func and shift, every loaded net annotated; pass again at ecedd8f, slacks not read | scripts/flat_timing.sh on signoff's netlists and the joined SPEF, [clean_signoff](runs/clean_signoff.rst), 759a532; [top_axi_routes](runs/top_axi_routes.rst), ecedd8f |
 | Liberty views with the block's derates | as in the block's sign-off | check margins derated: +13.2 to +28.7 ps of setup and +13.6 to +24.0 ps of hold added at SS, +8.3 to +16.7 and +8.5 to +14.5 ps at FF; clock-to-output arcs underated, latest path only (spread up to 24.8 ps at SS) | flow/scripts/write_liberty.tcl and derate_liberty.py, [view_derates](runs/view_derates.rst), ecedd8f |
-| Views never optimistic against flat timing | within 1 ps for the check each view serves | not met on a stand-in: setup and hold views of b4d46d7 optimistic by up to 3.5 ps on setup at the inputs at SS (2.3 ps at FF), pessimistic elsewhere; the routed comparison has not run (pending row `view_arcs`) | scripts/view_arcs.sh verdict on the block's global-route database and a stand-in top, [view_setup_hold](runs/view_setup_hold.rst), b4d46d7 |
+| Views never optimistic against flat timing | within 1 ps for the check each view serves | met on a stand-in with the clock pin's lag: worst -0.3 ps at SS and -0.2 ps at FF (the views of b4d46d7 were optimistic by up to 3.5 ps on setup at the inputs); the routed comparison has not run (pending row `view_arcs`) | scripts/compare_view_arcs.py on the block's global-route database and a stand-in top, [view_setup_hold](runs/view_setup_hold.rst) |
 | Top's AXI bus over `u_channel1` | every net on the reserved M7 tracks | 111 of 111 nets cross on reserved tracks after the detailed route (0 violations), longest 191.1 um; before, at global route, 19 went round and 3 round through a repeater; top's worst slew 285.3 ps, setup +69.6 ps, hold +12.5 / +13.8 ps; estimates on early block views | flow/tpa_dual/scripts/check_axi_routes.tcl on the routed top, [top_axi_reserved](runs/top_axi_reserved.rst), b4d46d7 |
 
 ## Open items
@@ -149,13 +152,13 @@ wire (48,776 um), and the top's route since ecedd8f gives 587.09 um2 and
   the clock-to-output spread, up to 24.8 ps at SS and 13.3 ps at FF
   ([view_derates](runs/view_derates.rst)); their comparison with flat timing
   after the derate fix was never read. b4d46d7 replaces them with a setup and
-  a hold view at each corner. On a stand-in top with estimated parasitics
-  those are pessimistic everywhere but on setup at the block's inputs, where
-  the lumped clock-pin load leaves them optimistic by up to 3.5 ps at SS,
-  against the comparison's 1 ps tolerance, so `scripts/view_arcs.sh` and with
-  it `make signoff` are expected to fail on that item (pending row
-  `view_arcs`). The comparison on a routed block and top has not run. Sign a
-  top off with flat timing, which times the block's netlist.
+  a hold view at each corner, and a later commit adds the lag of the lumped
+  clock pin load, which had left the setup view optimistic by up to 3.5 ps
+  at the block's inputs. On a stand-in top with estimated parasitics the
+  views are then within the comparison's 1 ps tolerance at both corners. The
+  comparison on a routed block and top has not run (pending row
+  `view_arcs`). Sign a top off with flat timing, which times the block's
+  netlist.
 - The hand-off SDCs of b4d46d7 were written and read alone only on the
   block's global-route database. `make handoff` has not run with them.
 - The figures of ecedd8f come from a build in the release's clone, not from a
