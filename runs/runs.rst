@@ -222,7 +222,7 @@ run is the file named in the first column.
    * - `view_setup_hold`_ (block views)
      - ab0a8da
      - setup and hold views on the block's global-route database, judged on a stand-in top, b4d46d7
-     - views optimistic by up to 3.5 at the inputs (SS), 1 ps allowed
+     - views optimistic by up to 3.5 at the inputs (SS), 1 ps allowed; with the clock pin's lag (7cf5098) worst -0.3, none over 1 ps
      - n/a
      - hold views pessimistic at every net of the stand-in
      - n/a
@@ -237,6 +237,15 @@ run is the file named in the first column.
      - 0 congested gcells after the bus's route; the stage's check bypassed for a repair net that the early views give
      - 0 router violations; 111 of 111 bus nets on reserved tracks; worst slew 285.3 ps (estimates)
      - 4,408 top cells, 586.2 um2
+   * - `release_1_1`_ (block, in progress)
+     - ab0a8da
+     - make signoff from an empty build folder at 65007e6, block through its detailed route, ECO stopped
+     - +5.4 / 0 (route)
+     - n/a
+     - -1.1 SS, -5.8 FF before the ECO
+     - 0 congested gcells
+     - 0 router violations (7 passes); every figure equal to release 1.0's
+     - 109,287 cells at the global route
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement_taps16: placement_taps16.rst
@@ -262,3 +271,4 @@ run is the file named in the first column.
 .. _survivor12_search: survivor12_search.rst
 .. _view_setup_hold: view_setup_hold.rst
 .. _top_axi_reserved: top_axi_reserved.rst
+.. _release_1_1: release_1_1.rst

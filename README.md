@@ -59,8 +59,12 @@ These changes have been run only on development databases: the views on the
 block's global-route database with estimated parasitics and a stand-in top,
 and the top's flow to its finish stage on early views of the block.
 Neither level has been built with them to GDS, and no figure in the table
-below comes from them unless its row says so. The next clean
-`make signoff SIGNOFF_FLAGS=--record` is to build and record them.
+below comes from them unless its row says so. The build of release 1.1, one
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone, has run the block
+from synthesis to its detailed route, where every figure equals release
+1.0's, and goes on from the block's ECO stage
+([release_1_1](runs/release_1_1.rst)). On this machine the whole build takes
+about eleven hours.
 
 **Neither level is signed off:** both verdicts are SIGNOFF OPEN, in the
 release and at ecedd8f, and in the release `signoff run --release` gives
@@ -201,8 +205,8 @@ of a loaded machine, against 2,513 s before, at 1cd3095, and 396 s with
 `.ci/run` on all fifteen cores at d1ca707, 483 s at cea4941, and 435 s at
 bd50bcb. At 9e63d94 `.ci/run` passed in 1,180 s at `nice -n 15` beside the
 block's detailed router on twelve threads, at 1942aea in 833 s beside the
-block's placement and global route, and at 3e8649d in 873 s beside the
-block's detailed router.
+block's placement and global route, at 3e8649d in 873 s beside the
+block's detailed router, and at 7cf5098 in 1,084 s beside it again.
 
 `make signoff` from an empty build folder took 4 h 18 min on fifteen cores
 ([clean_signoff](runs/clean_signoff.rst)): 2 h 55 min for the block to its
