@@ -24,7 +24,7 @@ to ``8_detail_route.odb`` complete and stamped.
 ``derate_liberty.py``, ``flow/views.mk``) and documents. No stage of the
 block's layout reads those files, so the stamps of the block's stages stay
 current when the clone is brought up to the release commit, and the run goes
-on from the ECO stage. The release's figures will come from that commit.
+on from the ECO stage. The release's figures are to come from that commit.
 
 Stage times
 -----------
@@ -60,7 +60,7 @@ Stage times
      - 9,407
      - 3,597
    * - ECO
-     - stopped
+     - stopped after 5,800, in the third pass of its route
      - 3,320
 
 Figures against release 1.0
@@ -87,7 +87,10 @@ The ECO stage started from the same state and made the same repair as in
    [INFO RSZ-0032] Inserted 456 hold buffers.
    tpa: eco changed 458 cells on 950 nets
 
-Its route was stopped in its first pass.
+Its route then counted 1,517 and 1,067 violations after its first two passes,
+as in `block_closure`_, and was stopped in its third pass at 07:47 UTC, after
+5,800 s of the stage. The ECO stage is therefore run again in full when the
+build goes on.
 
 Some of the figures at the stages before the route::
 

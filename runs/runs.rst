@@ -244,7 +244,7 @@ run is the file named in the first column.
      - n/a
      - -1.1 SS, -5.8 FF before the ECO
      - 0 congested gcells
-     - 0 router violations (7 passes); every figure equal to release 1.0's
+     - 0 router violations (7 passes); every figure equal to release 1.0's, the ECO's first two route passes too
      - 109,287 cells at the global route
 
 .. _first_synthesis: first_synthesis.rst
