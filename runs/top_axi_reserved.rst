@@ -219,6 +219,55 @@ The routed top of ``early_fix2``, drawn by ``flow/scripts/picture.tcl`` with
 (north) from the channel between the instances to the slices in the north
 margin, and none runs down the west channel.
 
+Overflow on the setup and hold views
+------------------------------------
+
+Before the release build reached the top, the committed flow of 057a26e was
+run from a clean clone on views nearer the final ones: the setup and hold
+views that `view_setup_hold`_ wrote with the clock pin's lag from the block's
+global-route database, and the abstract of the early views above
+(``make -C flow/tpa_dual global_route`` with ``VIEW_DIR`` set to them, in a
+build folder of its own). Placement and the tree ran as before (4,443 cells
+after the tree). The global route's first pass, capped at eight overflow
+rounds, then left 209 congested gcells, 24 at the sample-port pins and 185 on
+one net, and the stage stopped at its overflow check::
+
+   M2  3 / 0 / 48     M4  2 / 0 / 203    (max H / max V / total overflow)
+   tpa_dual: global_route congested_gcells 209
+   tpa_dual: 24 of 209 congested gcells at the instances' sample ports
+   Error: global_route.tcl, 70 global route left 185 congested gcells away from the sample ports
+
+That net, ``net993``, is a part of the scan-enable tree that the placement's
+repair buffered: from the port buffer's wire buffer ``wire995`` in the south
+margin at (113.3, 8.9) um to three wire buffers, ``wire994`` in the gap
+above ``u_channel0`` at (113.3, 160.1) um, ``wire984`` in the west channel at
+(7.4, 81.0) um and ``wire981`` in the east channel at (211.7, 79.9) um. Its
+Steiner tree joins the side channels by horizontal branches at about 108 um,
+across ``u_channel0``, where the blockages leave no horizontal capacity on M2
+to M6 (``capacity:0 usage:1`` in every one of the 185 gcells). Eight rounds of
+rip-up end before the maze route takes it round the instance. The early views
+had left the same kind of overflow on one repair net (``net1005``, 179
+gcells), for which the check was bypassed in the runs above.
+
+Two changes were tried on the same ``4_cts.odb``:
+
+- Routing that net again alone, with ``grt::add_net_to_route`` and the
+  router's default rounds, after the first pass: the congestion report came
+  out the same, 209 gcells. That change was not kept.
+- The first pass with 30 rounds: 36 congested gcells, every one at a
+  sample-port pin, so the check passed, and none at all after the repair's
+  incremental routes. At the end of the stage setup was +0.7 ps at SS and hold
+  +44.2 ps at SS and +18.8 ps at FF on the global route's parasitics (4,522
+  cells), and the bus's own route gave ``111 nets of the AXI bus of
+  u_channel0 routed across u_channel1, 0 congested gcells``.
+
+The cap of eight rounds came from `top_axi_routes`_, where the rounds past
+the sixth moved the bus off the reserved tracks. Since b4d46d7 the stage
+routes the bus again alone at the end, with the side channels closed, so the
+first pass no longer decides where the bus runs, and the stage's cap is now
+30 rounds. These are figures on views from the global-route database, and
+they are estimates.
+
 Open
 ----
 

@@ -19,10 +19,17 @@ close_side_edges
 
 # Limit the overflow rounds
 # The sample-port pin gcells stay over capacity whatever the router does, so the
-# loop would run all its 50 default rounds, and the rounds past the sixth only move
-# the AXI bus of u_channel0 off the reserved M7 tracks and round u_channel1. Eight
-# rounds clear the real overflow, and the stage stops below on any that is left.
-set congestion_iterations 8
+# loop would run all its 50 default rounds. Past the sixth they moved the AXI bus of
+# u_channel0 off the reserved M7 tracks and round u_channel1, which is why they
+# were once capped at eight; the bus is now routed again alone at the end of the
+# stage, with the side channels closed, so its first route no longer decides where
+# it runs. On the block's setup and hold views eight rounds left 185 gcells over
+# u_channel0 on one net, the scan-enable tree from the south port buffer to both
+# side channels and the gap: over an instance the blockages leave no horizontal
+# capacity on M2 to M6, and its Steiner tree started with horizontal branches
+# across it. Thirty rounds route it round the instance. The stage stops below on
+# any overflow that is left away from the sample-port pins.
+set congestion_iterations 30
 
 # Route
 # The global router blocks a hard macro's whole outline on every layer where its
