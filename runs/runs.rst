@@ -237,6 +237,15 @@ run is the file named in the first column.
      - 0 congested gcells after the bus's route; the stage's check bypassed for a repair net that the early views give
      - 0 router violations; 111 of 111 bus nets on reserved tracks; worst slew 285.3 ps (estimates)
      - 4,408 top cells, 586.2 um2
+   * - `release_1_0`_ (both levels, summary)
+     - ab0a8da
+     - release 1.0 at 759a532 and the build at ecedd8f: verdicts, figures and what was open
+     - block +5.4 / 0; top +10.4, +15.0 at ecedd8f
+     - +329.0 (block, OpenRCX)
+     - block +11.7 FF; top +14.3 FF, +12.8 FF at ecedd8f
+     - 0
+     - block OPEN (mutants), top OPEN (levels)
+     - 109,745 block cells
    * - `release_1_1`_ (block, in progress)
      - ab0a8da
      - make signoff from an empty build folder at 65007e6, block through its detailed route, ECO stopped
@@ -271,4 +280,5 @@ run is the file named in the first column.
 .. _survivor12_search: survivor12_search.rst
 .. _view_setup_hold: view_setup_hold.rst
 .. _top_axi_reserved: top_axi_reserved.rst
+.. _release_1_0: release_1_0.rst
 .. _release_1_1: release_1_1.rst

@@ -265,8 +265,12 @@ The cap of eight rounds came from `top_axi_routes`_, where the rounds past
 the sixth moved the bus off the reserved tracks. Since b4d46d7 the stage
 routes the bus again alone at the end, with the side channels closed, so the
 first pass no longer decides where the bus runs, and the stage's cap is now
-30 rounds. These are figures on views from the global-route database, and
-they are estimates.
+30 rounds. The committed stage (``make -C flow/tpa_dual global_route`` at
+7d8de5f, on the same views) gave the same figures. Its detailed route was
+started on four threads and stopped in its first pass, so that the release
+build's ECO beside it kept its memory (34.9 GB of 47 GB), so no detailed-route
+figure comes from these views. These are figures on views from the
+global-route database, and they are estimates.
 
 Open
 ----
