@@ -246,15 +246,15 @@ run is the file named in the first column.
      - 0
      - block OPEN (mutants), top OPEN (levels)
      - 109,745 block cells
-   * - `release_1_1`_ (block, in progress)
+   * - `release_1_1`_ (both levels to GDS, in progress)
      - ab0a8da
-     - make signoff from an empty build folder at 65007e6, block through its detailed route, ECO stopped
-     - +5.4 / 0 (route)
-     - n/a
-     - -1.1 SS, -5.8 FF before the ECO
-     - 0 congested gcells
-     - 0 router violations (7 passes); every figure equal to release 1.0's, the ECO's first two route passes too
-     - 109,287 cells at the global route
+     - make signoff from an empty build folder, in three runs at 65007e6, 057a26e and 78313a2: both levels to GDS; block ``signoff --release``
+     - block +5.4 / 0 (signoff); top +36.8 at its finish
+     - +329.0 (block, ECO)
+     - block +11.7 FF (signoff); top +19.1 FF at its finish
+     - 0 congested gcells (block); top 36 at sample-port pins, 0 after repair
+     - block: every figure equal to release 1.0's, --release FAIL on mutants alone (28 passed); top: 0 router violations, 111 of 111 bus nets on reserved tracks
+     - 109,745 block cells, 12,957 um2; 4,531 top cells, 596.9 um2
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement_taps16: placement_taps16.rst

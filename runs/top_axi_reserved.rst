@@ -279,16 +279,17 @@ Open
   release's top left 0 after its first pass. No detailed route of the before
   flow was run on these views, so what part of that count the early views give
   was not found. The router cleared them in four passes.
-- The top has not been built on the block's final views, and the figures at
-  the finish stage, the top's extracted worst slew and sign-off's are not
-  measured. Every figure here rests on early views.
+- Every figure here rests on early views or views from the block's global
+  route. The release 1.1 build then built the top on the block's final views
+  (`release_1_1`_): 0 router violations and ``check_axi_routes: PASS`` with
+  111 nets across, longest 190.0 um. Its extracted worst slew and sign-off's
+  figures are not yet measured.
 - That the detailed-route stage's incremental route closes the instances'
   outline with the master as a block was not shown in a trial: four AXI
   drivers resized on a global-routed database kept their straight guides with
   the master as a block and as a core cell alike. The stage now builds that
   grid as the global route does either way.
-- The specification's section Routing of the top still says that part of the
-  bus runs round ``u_channel1``.
 
 .. _top_axi_routes: top_axi_routes.rst
 .. _view_setup_hold: view_setup_hold.rst
+.. _release_1_1: release_1_1.rst

@@ -55,16 +55,28 @@ Commits 4a7f783 and b4d46d7 change the views, the top's flow and
   survivor's own argument, after a search of the model for survivor 12
   ([survivor12_search](runs/survivor12_search.rst)).
 
-These changes have been run only on development databases: the views on the
-block's global-route database with estimated parasitics and a stand-in top,
-and the top's flow to its finish stage on early views of the block.
-Neither level has been built with them to GDS, and no figure in the table
-below comes from them unless its row says so. The build of release 1.1, one
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone, has run the block
-from synthesis to its detailed route, where every figure equals release
-1.0's, and goes on from the block's ECO stage
-([release_1_1](runs/release_1_1.rst)). On this machine the whole build takes
-about eleven hours.
+- The top's global route allows 30 overflow rounds, where eight left one
+  net of the scan-enable tree across `u_channel0` on the block's setup and
+  hold views (7d8de5f, [top_axi_reserved](runs/top_axi_reserved.rst)).
+
+The build of release 1.1, `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone with an empty build folder, has built both levels' layouts with these
+changes ([release_1_1](runs/release_1_1.rst)). It ran in three parts, with
+the clone pulled between them (65007e6, 057a26e, then 78313a2), and no
+stage ran twice. Every figure of the block equals release 1.0's, and
+`signoff run signoff/tpa.toml --release` on it gives SIGNOFF FAIL with 28
+checks passed, record among them, failed on the mutants check alone, with
+setup +5.4 ps and hold +11.7 ps. The top, built on the block's final
+setup and hold views, routed to 0 violations, and its check of the AXI bus
+passed with 111 of 111 nets across `u_channel1` on the reserved tracks
+(longest 190.0 um); its finish stage gives setup +36.8 ps, hold +43.2 ps at
+SS and +19.1 ps at FF, 4,531 cells and 596.9 um2 (the flow's own figures, not
+signoff's). `make signoff`'s own
+sign-off runs, the own checks (among them flat timing and the view
+comparison on the routed levels), the top's `--release` run and `make
+handoff` have not run on this build yet, so the table below holds release
+1.0's figures, and those of ecedd8f for the top, except where a row names
+another run. On this machine the whole build takes about eleven hours.
 
 **Neither level is signed off:** both verdicts are SIGNOFF OPEN, in the
 release and at ecedd8f, and in the release `signoff run --release` gives
@@ -123,7 +135,7 @@ wire (48,776 um), and the top's route since ecedd8f gives 587.09 um2 and
 | Flat timing across both levels | met | pass: setup +5.4 ps, hold +24.6 ps at SS and +10.4 ps at FF in func and shift, every loaded net annotated; pass again at ecedd8f, slacks not read | scripts/flat_timing.sh on signoff's netlists and the joined SPEF, [clean_signoff](runs/clean_signoff.rst), 759a532; [top_axi_routes](runs/top_axi_routes.rst), ecedd8f |
 | Liberty views with the block's derates | as in the block's sign-off | check margins derated: +13.2 to +28.7 ps of setup and +13.6 to +24.0 ps of hold added at SS, +8.3 to +16.7 and +8.5 to +14.5 ps at FF; clock-to-output arcs underated, latest path only (spread up to 24.8 ps at SS) | flow/scripts/write_liberty.tcl and derate_liberty.py, [view_derates](runs/view_derates.rst), ecedd8f |
 | Views never optimistic against flat timing | within 1 ps for the check each view serves | met on a stand-in with the clock pin's lag: worst -0.3 ps at SS and -0.2 ps at FF (the views of b4d46d7 were optimistic by up to 3.5 ps on setup at the inputs); the routed comparison has not run (pending row `view_arcs`) | scripts/compare_view_arcs.py on the block's global-route database and a stand-in top, [view_setup_hold](runs/view_setup_hold.rst) |
-| Top's AXI bus over `u_channel1` | every net on the reserved M7 tracks | 111 of 111 nets cross on reserved tracks after the detailed route (0 violations), longest 191.1 um; before, at global route, 19 went round and 3 round through a repeater; top's worst slew 285.3 ps, setup +69.6 ps, hold +12.5 / +13.8 ps; estimates on early block views | flow/tpa_dual/scripts/check_axi_routes.tcl on the routed top, [top_axi_reserved](runs/top_axi_reserved.rst), b4d46d7 |
+| Top's AXI bus over `u_channel1` | every net on the reserved M7 tracks | 111 of 111 nets cross on reserved tracks after the detailed route (0 violations), longest 191.1 um; before, at global route, 19 went round and 3 round through a repeater; top's worst slew 285.3 ps, setup +69.6 ps, hold +12.5 / +13.8 ps; estimates on early block views. On the block's final views: 111 of 111 across, 0 router violations, longest 190.0 um; slew not yet read | flow/tpa_dual/scripts/check_axi_routes.tcl on the routed top, [top_axi_reserved](runs/top_axi_reserved.rst), b4d46d7; [release_1_1](runs/release_1_1.rst), 78313a2 |
 
 ## Open items
 
@@ -144,12 +156,11 @@ wire (48,776 um), and the top's route since ecedd8f gives 587.09 um2 and
   ([top_axi_routes](runs/top_axi_routes.rst), counted by a script that is not
   in the repository). b4d46d7 routes every net of the bus across on the
   reserved tracks and adds `check_axi_routes.tcl` to the top's flow, which
-  counts them from the database. That fix has been shown on early views of the
-  block only, where the routed bus passed the check and a copy with one net
-  rerouted round failed it. The top has not been built with it on the block's
-  final views, and its global-route overflow check was bypassed for those
-  runs, since the early views leave one repair net congested
-  ([top_axi_reserved](runs/top_axi_reserved.rst)).
+  counts them from the database. In the release 1.1 build, on the block's
+  final views, the check passed with 111 of 111 nets across, longest
+  190.0 um, and the global route's overflow check passed with the 30 rounds
+  of 7d8de5f ([release_1_1](runs/release_1_1.rst)). The top's worst slew on
+  that build has not been read, since its `signoff` has not run.
 - The block's ECO router passes over the whole block however few nets
   changed, 55 minutes of the clean run on twelve threads.
 - The single views of the release and of ecedd8f are optimistic for hold by
