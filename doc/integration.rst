@@ -55,7 +55,8 @@ Timing views
 Each corner has two Liberty views of the cell ``tpa``, written in one session
 with only that corner loaded. Time setup on the setup view and hold on the
 hold view. They share their hold margins and insertion delays, and differ in
-the setup margins and in the arcs from a clock pin to an output:
+the setup margins, in the arcs from a clock pin to an output and in the
+capacitance of the data inputs:
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +80,9 @@ the setup margins and in the arcs from a clock pin to an output:
    * - ``max_clock_tree_path``
      - latest register, late derate
      - the same
+   * - Capacitance of a data input
+     - the input's whole net in the block, pins and wire
+     - the least capacitance of the pins on the net, without the wire
 
 The derates are those of the block's sign-off: 0.95 early and 1.05 late on
 cells and nets, and 0.90 and 1.10 on the SRAMs. Each figure is a table over
@@ -108,6 +112,17 @@ followed by the views' own insertion tables, and the largest lag of each
 clock is the figure used. At SS on that database it was 4.2 ps at ``clk`` and
 1.0 ps at ``axi_clk``. Drive a clock pin with one of these buffers, or add
 your own margin for a weaker driver.
+
+The capacitance of a data input acts on your driver of that input, and so on
+every path through that driver, also the paths that stay at your level. A
+larger load makes those paths later, which flatters their hold slack. Flat,
+your driver sees the block's wire behind the pin through its resistance, so
+less of it than the whole net. The setup view keeps the whole net's
+capacitance, which is pessimistic for setup; the hold view gives each data
+input only the least capacitance of the pins on its net (the rise or fall
+figure of the block's first cell, 0.38 fF at most inputs at SS), which
+``flow/scripts/clock_pin_load.tcl`` reads from the routed block. The clock
+pins keep their whole net in both views, as above.
 
 The setup margins of ``rst_n`` and ``axi_aresetn`` are their delay to the
 first synchronizer stage and that stage's setup time, without the clock's
@@ -649,12 +664,16 @@ slack on the views, or is timed flat and not on the views.
 ``scripts/view_arcs.sh --single DIR`` runs the same comparison on one model a
 corner, as the views were before the split.
 
-The comparison on a routed ``tpa_dual`` with the split views has not been run
-yet. On a wrapper of flip-flops round one instance of the block (run
-``view_setup_hold``), the split views read less slack than flat timing on hold
-at the inputs and on both checks at the outputs, but up to 3.5 ps more setup
-slack at SS and 2.3 ps at FF at the block's inputs. The lumped capacitance of
-the ``clk`` pin makes your driver of that pin slower on the views than on the
-distributed wire of flat timing, and the capture clock later. Until that is
-fixed, keep 3.5 ps of setup margin on the paths into the block if you time the
-top on the views alone.
+The comparison reads the slack of the worst path through each net, as a
+path report gives it with its clock reconvergence credit. In the release 1.1
+build (run ``release_1_1``) it failed at SS: the hold views of that build,
+which gave each data input its whole net's capacitance, read up to 1.24 ps
+more hold slack than flat timing on 15 inputs of ``u_channel1``, on the
+paths that the top's drivers of those inputs start inside the top; read from
+the pins' slack properties, as the comparison then did. On paths it is up to
+1.2 ps on two of them, ``coef_ready`` and ``s_axi_araddr[8]``. With the
+least pin capacitance on the hold view, written from the same build, the
+comparison passes at both corners: on hold the views read at most 0.0 ps
+more than flat, and on setup at most 0.3 ps at SS and 0.1 ps at FF. With the
+views of release 1.1 itself, keep 1.2 ps of hold margin on the paths through
+your drivers of the block's inputs, or sign off with flat timing.

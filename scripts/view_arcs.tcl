@@ -1,4 +1,5 @@
-# Slack through each net at an instance's edge, on the block's timing views or flat
+# Slack of the worst path through each net at an instance's edge, on the block's
+# timing views or flat
 # VIEW_ARCS_SIDE is views or flat; FLAT_* as for scripts/flat_timing.tcl;
 # VIEW_ARCS_LIB is the block's Liberty view, VIEW_ARCS_TOP_SPEF the top's SPEF and
 # VIEW_ARCS_BUDGETS the flat session's constraints for the views side;
@@ -38,6 +39,21 @@ if {$view_arcs_side eq "flat"} {
   if {$budgets == 0} { error "view_arcs: no port budget in $::env(VIEW_ARCS_BUDGETS)" }
   puts "view_arcs: $budgets port budgets of the flat session set again"
 }
+# Slack of the worst path through a pin, as a path report gives it
+# A pin's slack_min and slack_max properties leave the clock reconvergence credit out
+# for some transitions: at the top's _3345_/A1 on the release's hold view the rising
+# path's slack is 170.28 ps with a credit of 54.05 ps, and the pin's slack_min_rise is
+# 116.24 ps, the same path without it. Whether a property carries the credit then
+# changes with the views, so the comparison reads the path ends, which carry it.
+proc path_slack {pin delay} {
+  set worst INF
+  foreach path [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "INF" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
 # One leaf pin of the top on each net at an instance's edge: the top's driver of an
 # input, the first top load of an output
 set out [open $::env(VIEW_ARCS_OUT) w]
@@ -58,8 +74,8 @@ foreach inst {u_channel0 u_channel1} {
       if {[get_property $pin direction] eq "output"} break
     }
     if {$leaf eq ""} continue
-    set smax [get_property $leaf slack_max]
-    set smin [get_property $leaf slack_min]
+    set smax [path_slack $leaf max]
+    set smin [path_slack $leaf min]
     puts $out "$inst $edge [get_full_name $leaf] [get_property $leaf direction] $smax $smin"
     incr count
   }

@@ -57,6 +57,30 @@ foreach clock $clocks {
   puts "tpa: clock pin load $corner $clock timed flat"
 }
 
+# Least pin capacitance behind each data input, without the block's wire
+# The model gives an input the capacitance of its whole net. A top's driver of the
+# input also drives paths of the top's own, and a larger load makes them later, which
+# flatters their hold slack. Flat timing reads the block's wire behind the pin, whose
+# resistance hides part of it, so the hold view gives the input only the least
+# capacitance of the pins on its net (derate_liberty.py).
+set block [ord::get_db_block]
+set inputs 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set port [$bterm getName]
+  if {[lsearch -exact $clocks $port] >= 0} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { error "tpa: clock pin load: input $port has no net" }
+  sta::with_output_to_variable report [list report_net -digits 5 [$net getName]]
+  if {![regexp {Pin capacitance: ([0-9.]+)(-[0-9.]+)?} $report -> least]} {
+    error "tpa: clock pin load: no pin capacitance in the report of input $port: $report"
+  }
+  puts $out [format "input %s %.5f" $port $least]
+  incr inputs
+}
+if {$inputs == 0} { error "tpa: clock pin load: no data input" }
+puts "tpa: clock pin load $corner least pin capacitance of $inputs inputs"
+
 # Lump each clock net into the capacitance that the views give its pin
 # A SPEF net of one node replaces the routed one, so the driver sees the views' load.
 set model [open $run_dir/tpa_${corner}_model.lib]

@@ -17,12 +17,21 @@ largest lag of each clock, through the views' own insertion tables, is added to
 that clock's setup margins in the setup view and taken from its clock-to-output
 arcs in the hold view.
 
+The model gives a data input the capacitance of its whole net in the block. A top's
+driver of that input also drives paths of the top's own, which a larger load makes
+later, so their hold slack is flattered, while flat timing sees part of the block's
+wire hidden behind its resistance. The setup view keeps the model's capacitance;
+the hold view gives each data input the least capacitance of the pins on its net,
+without the wire, as clock_pin_load.tcl reports it.
+
 It fails, and writes nothing, when a line of either figure file does not parse,
 when the model has an arc of a type it does not know or a table where a scalar
 stands, when an arc of the model lacks a figure or a table point, when a figure
 matches no arc, or when an underated figure differs from the model's value by more
 than TOLERANCE_PS (the timing did not reproduce the model), or when the clock
-pin figures do not parse, lack a pair or cover no clock of the model.
+pin figures do not parse, lack a pair or cover no clock of the model, or when
+the data inputs' figures do not match the model's data inputs with a load one for
+one or exceed the model's capacitance.
 
 Usage: derate_liberty.py MODEL_LIB PLAIN_FIGURES DERATED_FIGURES PIN_LOAD_FIGURES SETUP_LIB HOLD_LIB
 """
@@ -79,11 +88,20 @@ def read_figures(path):
 # Clock pin figures
 # flat CLOCK DRIVER DRIVER_SLEW min|max REGISTER_ARRIVAL
 # lumped CLOCK DRIVER DRIVER_SLEW min|max PIN_ARRIVAL PIN_SLEW
+# input PORT LEAST_PIN_CAPACITANCE
 def read_pin_load(path):
-    flat, lumped = {}, {}
+    flat, lumped, inputs = {}, {}, {}
     with open(path) as file:
         for number, line in enumerate(file, 1):
             fields = line.split()
+            if fields and fields[0] == "input":
+                if len(fields) != 3 or fields[1] in inputs:
+                    raise DerateError(f"{path}:{number}: unparsed line or input given twice: {line.rstrip()}")
+                try:
+                    inputs[fields[1]] = float(fields[2])
+                except ValueError:
+                    raise DerateError(f"{path}:{number}: unparsed figure: {line.rstrip()}")
+                continue
             size = {"flat": 6, "lumped": 7}.get(fields[0] if fields else None)
             if size is None or len(fields) != size or fields[4] not in ("min", "max"):
                 raise DerateError(f"{path}:{number}: unparsed line: {line.rstrip()}")
@@ -98,7 +116,9 @@ def read_pin_load(path):
             target[key] = values
     if not flat or set(flat) != set(lumped):
         raise DerateError(f"{path}: the flat and the lumped figures do not pair up")
-    return flat, lumped
+    if not inputs:
+        raise DerateError(f"{path}: no data input's pin capacitance")
+    return flat, lumped, inputs
 
 
 # Lag of the views' clock behind flat timing, for each clock
@@ -158,6 +178,8 @@ class Model:
             self.lines = file.read().splitlines()
         self.templates = {}
         self.capacitance = {}
+        self.capacitance_line = {}
+        self.direction = {}
         self.groups = []
         self.parse()
 
@@ -187,6 +209,10 @@ class Model:
             match = re.match(r'capacitance\s*:\s*([-0-9.eE+]+)\s*;', text)
             if match and pin:
                 self.capacitance[pin] = float(match.group(1))
+                self.capacitance_line[pin] = number
+            match = re.match(r'direction\s*:\s*(\w+)\s*;', text)
+            if match and pin:
+                self.direction[pin] = match.group(1)
             if text.startswith("timing()"):
                 related = timing_type = sense = None
             match = re.match(r'related_pin\s*:\s*"(.+)"\s*;', text)
@@ -239,11 +265,13 @@ def build(model, plain, derated, pin_load):
     if len(data_slews) < 2 or len(clock_slews) < 2:
         raise DerateError("the derated figures cover fewer than two pin slews")
     clocks = {group["pin"] for group in model.groups if group["type"] in TREE_TYPES}
-    guards = pin_load_guard(*pin_load, derated, clock_slews, clocks)
+    flat_pins, lumped_pins, input_pins = pin_load
+    guards = pin_load_guard(flat_pins, lumped_pins, derated, clock_slews, clocks)
     used_plain, used_derated = set(), set()
     replacements = {view: {} for view in VIEWS}
     edge_templates = {}
-    summary = {"setup margin": [], "hold margin": [], "setup arc": [], "hold arc": []}
+    summary = {"setup margin": [], "hold margin": [], "setup arc": [], "hold arc": [],
+               "hold input capacitance": []}
 
     def lookup(figures, key, used):
         if key not in figures:
@@ -309,6 +337,30 @@ def build(model, plain, derated, pin_load):
                 text = [f"{indent}{group['table']}(view_edge_{group['template']}) {{",
                         f"{indent}  values({table_values(rows)});", f"{indent}}}"]
                 replacements[view][group["start"]] = (group["end"], text)
+
+    # The hold view's data inputs carry their pins' least capacitance
+    # An input that the model gives no load, such as a supply pin or an unread input,
+    # has nothing to lower and may lack a figure
+    model_inputs = {pin for pin, direction in model.direction.items() if direction == "input"} - clocks
+    data_inputs = {pin for pin in model_inputs if model.capacitance.get(pin, 1.0) > 0.0}
+    extra = sorted(set(input_pins) - model_inputs)
+    missing = sorted(data_inputs - set(input_pins))
+    if extra or missing:
+        raise DerateError(f"the data inputs' pin capacitances do not match the model's data inputs "
+                          f"(not in the model: {' '.join(extra[:3]) or 'none'}; "
+                          f"without a figure: {' '.join(missing[:3]) or 'none'})")
+    for pin in sorted(data_inputs):
+        if pin not in model.capacitance:
+            raise DerateError(f"the model gives no capacitance for input {pin}")
+        least = input_pins[pin]
+        if least > model.capacitance[pin] + 1e-4:
+            raise DerateError(f"input {pin}: pin capacitance {least:.5f} fF over the model's "
+                              f"{model.capacitance[pin]:.5f} fF")
+        number = model.capacitance_line[pin]
+        line = model.lines[number]
+        indent = line[:len(line) - len(line.lstrip())]
+        replacements["hold"][number] = (number, [f"{indent}capacitance : {least:.4f};"])
+        summary["hold input capacitance"].append((least - model.capacitance[pin], pin))
 
     for name, figures, used in (("underated", plain, used_plain), ("derated", derated, used_derated)):
         unused = sorted(set(figures) - used, key=str)
@@ -381,7 +433,8 @@ def render(model, replacements, templates, view, comment):
               f"{'latest' if view == 'setup' else 'earliest'} clock-to-output paths with the "
               f"{'late' if view == 'setup' else 'early'} derate, "
               f"{'setup margins' if view == 'setup' else 'clock-to-output arcs'} moved by the lag of the "
-              f"lumped clock pin load */")
+              f"lumped clock pin load"
+              f"{'' if view == 'setup' else ', data inputs with the least capacitance of their pins'} */")
     return "\n".join([header, comment] + lines) + "\n"
 
 
@@ -408,6 +461,11 @@ def main():
         if not values:
             continue
         values.sort()
+        if name == "hold input capacitance":
+            print(f"derate_liberty: hold view's input capacitance less the model's: {len(values)} inputs, "
+                  f"min {values[0][0]:+.4f} fF at {values[0][1]}, "
+                  f"median {statistics.median(v for v, _ in values):+.4f} fF, max {values[-1][0]:+.4f} fF")
+            continue
         print(f"derate_liberty: {name}s at the smallest slews less the model's: {len(values)}, "
               f"min {values[0][0]:+.1f} ps, median {statistics.median(v for v, _ in values):+.1f} ps, "
               f"max {values[-1][0]:+.1f} ps at {values[-1][1]}")
