@@ -246,15 +246,15 @@ run is the file named in the first column.
      - 0
      - block OPEN (mutants), top OPEN (levels)
      - 109,745 block cells
-   * - `release_1_1`_ (both levels to GDS, in progress)
+   * - `release_1_1`_ (release 1.1 at 7233197)
      - ab0a8da
-     - make signoff from an empty build folder, in three runs at 65007e6, 057a26e and 78313a2: both levels to GDS; block ``signoff --release``
-     - block +5.4 / 0 (signoff); top +36.8 at its finish
+     - make signoff from an empty build folder, in four runs at 65007e6, 057a26e, 78313a2 and 7233197: both levels to GDS, signoff with --record, the own checks; --release at both levels; make handoff
+     - block +5.4 / 0; top +35.2 (signoff)
      - +329.0 (block, ECO)
-     - block +11.7 FF (signoff); top +19.1 FF at its finish
+     - block +11.7, top +11.0 (signoff); flat +11.0 FF
      - 0 congested gcells (block); top 36 at sample-port pins, 0 after repair
-     - block: every figure equal to release 1.0's, --release FAIL on mutants alone (28 passed); top: 0 router violations, 111 of 111 bus nets on reserved tracks
-     - 109,745 block cells, 12,957 um2; 4,531 top cells, 596.9 um2
+     - block OPEN (mutants), top OPEN (levels); --release FAIL on those; make signoff fails on the view comparison (15 nets, up to +1.24 ps of hold at SS)
+     - 109,745 block cells, 12,957 um2; top 596.9 um2, 39,781 um of wire
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement_taps16: placement_taps16.rst

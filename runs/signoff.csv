@@ -13,16 +13,16 @@ tpa,setup_slack_ns,0.005432
 tpa,synth_cells,100320
 tpa,timed_endpoints,30836
 tpa,wire_length_um,492144
-tpa_dual,cell_area_um2,605.478
+tpa_dual,cell_area_um2,596.934
 tpa_dual,core_area_um2,71694.6
 tpa_dual,die_area_um2,73566.1
 tpa_dual,excepted_endpoints,108
 tpa_dual,exceptions,8
-tpa_dual,hold_slack_ns,0.0143
+tpa_dual,hold_slack_ns,0.010968
 tpa_dual,max_delays_ns,5.5
 tpa_dual,period_ns,1
-tpa_dual,power_mw,118.809
-tpa_dual,setup_slack_ns,0.010387
+tpa_dual,power_mw,118.789
+tpa_dual,setup_slack_ns,0.03518
 tpa_dual,synth_cells,2568
 tpa_dual,timed_endpoints,3030
-tpa_dual,wire_length_um,48776.4
+tpa_dual,wire_length_um,39780.8
