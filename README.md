@@ -29,7 +29,8 @@ build ran in four parts, with the clone pulled between them (65007e6,
 057a26e, 78313a2, then 7233197), each part going on from the stages that the
 last had stamped; no stage ran twice, and on this machine the whole build
 took about eleven hours. The block's figures equal release 1.0's at every
-stage. The figures below come from this build unless a row names another
+stage; only the ECO route's later iterations count differently from the
+record of block_closure (open items). The figures below come from this build unless a row names another
 run. Release 1.0 (759a532) and the build of ecedd8f are recorded in
 [release_1_0](runs/release_1_0.rst).
 
@@ -59,8 +60,7 @@ and no stage of the block's layout:
   view is optimistic by 1.03 to 1.24 ps, against a tolerance of 1 ps. The
   view gives each input its whole net's capacitance, which slows the top's
   driver of the net, and the worst hold path through that driver stays in the
-  top. Every other net at both corners, and every net at FF, is within the
-  tolerance. Every other step of `make signoff` passes: both sign-off runs
+  top. Every other net at SS, and every net at FF, is within the tolerance. Every other step of `make signoff` passes: both sign-off runs
   end OPEN as below, and flat timing, the scan flush, the four-state reset
   check and the SLVT, outline, clock and summed IR checks pass.
 - The block `tpa` is SIGNOFF OPEN with 27 checks passed, among them routing,
