@@ -87,23 +87,20 @@ TOP_ODB := $(TOP_RUN)/final.odb
 OWN_LOG := build/own_checks
 OWN_OPENROAD := openroad -no_init -threads 2 -exit
 
-SIGNOFF_STEPS := block-gds block-views top-gds signoff-block signoff-top own-checks
+SIGNOFF_STEPS := block-gds block-views top-gds signoff-block signoff-top
 OWN_CHECKS := slvt-share outline clock-block-slow clock-block-fast clock-top-slow clock-top-fast ir-drop-sum \
   scan-flush xcheck flat-timing view-arcs
 
-.PHONY: signoff own-checks scan-flush flat-timing view-arcs $(SIGNOFF_STEPS) $(OWN_CHECKS)
+.PHONY: signoff own-checks scan-flush flat-timing view-arcs power-breakdown hold-buffers route-passes $(SIGNOFF_STEPS) $(OWN_CHECKS)
 
 # Rebuild every level to GDS, then run signoff and the own checks
-# Every step runs even when an earlier one fails, so that one run lists all misses,
-# and the target fails at the end.
+# scripts/signoff_steps.sh starts each step once the steps whose output it reads have
+# ended, so steps that do not wait for each other run side by side. Every step that
+# can still run does, so that one run lists all misses, and the target fails at the
+# end. The steps' times go to build/signoff_times.txt and their output to
+# build/signoff_steps/.
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: step $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed steps:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	MAKE='$(MAKE)' scripts/signoff_steps.sh
 
 block-gds:
 	$(MAKE) -C flow finish
@@ -178,6 +175,29 @@ flat-timing:
 # Compare the block's views with flat timing at the instances' edges
 view-arcs:
 	scripts/view_arcs.sh 2>&1 | tee $(OWN_LOG)/view_arcs.log
+
+# Power of the block by class and unit, from signoff's power table
+# RUN_LABEL names the run in the table's head.
+RUN_LABEL ?= $(shell git rev-parse --short HEAD)
+power-breakdown: | $(OWN_LOG)
+	ODB=build/signoff/tpa/layout/final.odb POWER_TSV=build/signoff/tpa/power/instances.tsv \
+	  REPORT_JSON=build/signoff/tpa/report.json ODB_CTS=$(BLOCK_RUN)/6_cts.odb \
+	  ODB_GLOBAL_ROUTE=$(BLOCK_RUN)/7_global_route.odb ODB_DETAIL_ROUTE=$(BLOCK_RUN)/8_detail_route.odb \
+	  RUN_LABEL="$(RUN_LABEL)" OUT=$(OWN_LOG)/power_breakdown.txt $(OWN_OPENROAD) scripts/power_breakdown.tcl \
+	  2>&1 | tee $(OWN_LOG)/power_breakdown.log
+
+# Hold buffers of the block's ECO by the endpoints they serve and their cause
+hold-buffers: | $(OWN_LOG)
+	ODB_BEFORE=$(BLOCK_RUN)/8_detail_route.odb ODB_AFTER=$(BLOCK_RUN)/9_eco.odb \
+	  SPEF_BEFORE=$(BLOCK_RUN)/detail_route.spef HOLD_LOG=$(BLOCK_RUN)/logs/eco.log \
+	  ODB_CTS=$(BLOCK_RUN)/6_cts.odb ODB_GLOBAL_ROUTE=$(BLOCK_RUN)/7_global_route.odb \
+	  RUN_LABEL="$(RUN_LABEL)" OUT=$(OWN_LOG)/hold_buffers.txt $(OWN_OPENROAD) scripts/hold_buffers.tcl \
+	  2>&1 | tee $(OWN_LOG)/hold_buffers.log
+
+# Router passes of the block's detailed route and ECO
+route-passes: | $(OWN_LOG)
+	cd $(BLOCK_RUN)/logs && python3 $(CURDIR)/scripts/route_passes.py detail_route.log eco.log \
+	  | tee $(CURDIR)/$(OWN_LOG)/route_passes.txt
 
 # Hand-off views of both levels
 include flow/handoff.mk

@@ -978,20 +978,31 @@ the specification limits it to 28% of cells. Flops and clock buffers are LVT.
 Clock trees
 -----------
 
-Both trees are built from LVT BUFx12 buffers. The tree builder sizes them for
-wires on M5, because the platform's default clock wire of 51 ohm/um is far
-above M5's 19 ohm/um, and the trunks are routed on M4 to M7.
+The trees above the clock gates are built from LVT BUFx12 buffers. The tree
+builder sizes them for wires on M5, because the platform's default clock wire
+of 51 ohm/um is far above M5's 19 ohm/um, and the trunks are routed on M4 to
+M7. It adds no dummy loads.
+
+Below each clock gate the flow buffers the registers itself, before the tree
+is built, and keeps the tree builder off those nets. The gate's registers are
+cut into strips of at most 24 along the longer side of their box, and each
+strip gets one LVT BUFx6f at its centroid, driven by the gate. The tree
+builder's own trees there were a BUFx12 root and two or four BUFx12 branches
+with dummy loads for every gate, even one with nine registers, and held three
+quarters of the clock buffers and about half of the clock power.
 
 The tree builder puts macros on a tree of their own, which clocks them well
 before the registers. The six SRAMs' clock pins are therefore taken off ``clk``
 before the tree is built and hung on the nearest register leaf net after it.
 
 About three quarters of the ``clk`` registers sit behind the 160 clock gates.
-The tree builder balances each gate's branch against the ungated registers
-only coarsely, and the mean arrival of a gate's registers at SS ranges from
-305 to 415 ps against 364 ps for the ungated registers. The flow measures each
-gate's registers and adds a BUFx2 ahead of every gate whose registers arrive
-more than 7.5 ps early, in up to three passes. Gates whose registers arrive
+The tree builder balances the gates against the ungated registers only
+coarsely, and the mean arrival of a gate's registers at SS ranges from 302 to
+467 ps against 337 ps for the ungated registers. The flow measures each
+group of registers, a gate's or an ungated leaf net's, and in up to five
+passes adds a BUFx2 ahead of the driver of every group that arrives more than
+7.5 ps early and moves the driver of a late group up the tree by a level where
+that level's driver stands within 40 um. Gates whose registers still arrive
 late are left as they are.
 
 ``axi_clk`` reaches 82 registers and ``clk`` over 7,000, so the AXI tree comes
@@ -1017,17 +1028,21 @@ again with the routes' parasitics, and the changed nets are routed
 incrementally. Each constant input has a tie cell of its own and every input
 port but the clocks drives one BUFx4 placed at the port, both added before the
 setup repair after placement. The detailed router then runs on twelve threads
-for two passes (``DETAIL_ROUTE_END_ITER``), so that the stage ends in a known
-time with its violations counted.
+until no violation is left or its last iteration has run. A trial can stop it
+after a given iteration with ``DETAIL_ROUTE_END_ITER``, to reach a checkable
+layout sooner with its violations counted.
 
 An ECO stage follows on that route. It extracts the wires in a session of its
 own, because extraction drops the router's patches from the database in
 memory. With every placed cell locked, it repairs slew, setup with 5 ps of
 margin and hold with 12 ps, frees the resized cells and legalizes the new
 ones. The changed nets are routed globally and then in detail in the same
-session. The detailed router does not keep to the changed nets. It passes
-over the whole block again, about 20 minutes a pass on twelve threads, and
-stops after two passes (``ECO_ROUTE_END_ITER``) as the first route does.
+session. The detailed router reroutes only the nets whose wires were removed,
+but its first pass still visits every tile of the block and costs about as
+much with nothing to route as with the ECO's 950 nets. Later passes visit only
+the tiles that hold a violation.
+It runs to the end like the first route, unless ``ECO_ROUTE_END_ITER`` stops
+it for a trial.
 
 Design for test
 ===============

@@ -77,13 +77,67 @@ foreach iterm [[$block findNet clk] getITerms] {
   if {[regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} { lappend core_registers $inst }
 }
 
-# Build the trees
-# The platform's clock wire is 51 ohm/um, far above M5's 19, so the tree is built
-# for M5, where its trunks are routed.
+# Size the clock wires for M5
+# The platform's clock wire is 51 ohm/um, far above M5's 19, so the trees are
+# built for M5, where their trunks are routed.
 set_wire_rc -clock -layer M5
+
+# Buffer each clock gate's registers
+# The tree builder gives every gate's net an H-tree of its own, a BUFx12 root and
+# two or four BUFx12 branches with dummy loads even for nine registers, so three
+# quarters of the tree's buffers and half its power sat below the gates. Each
+# gate's registers are cut instead into strips of at most 24 along the longer
+# side of their box, and each strip gets one BUFx6f at its centroid. Larger
+# strips with larger buffers, and a buffer at the gate ahead of the strips, both
+# left the latest groups as late or later. The tree builder is kept off these nets.
+set gated_cluster 24
+set gated_buffer BUFx6f_ASAP7_75t_L
+set skip_nets {}
+set gated_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  lappend skip_nets [string map {\\ ""} [$net getName]]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $x $y $iterm]
+  }
+  if {[llength $sinks] == 0} {
+    error "clock gate [$inst getName] drives no register"
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $sinks]
+  set strips [expr {([llength $sinks] + $gated_cluster - 1) / $gated_cluster}]
+  set strip_size [expr {([llength $sinks] + $strips - 1) / $strips}]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set members [lrange $sorted [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
+    set pins [lmap member $members {
+      set iterm [lindex $member 2]
+      get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }]
+    set buffer [insert_buffer -buffer_cell $gated_buffer -load_pins $pins -location [list [um $x] [um $y]] \
+      -buffer_name gated_leaf_$gated_leaves -net_name gated_leaf_$gated_leaves]
+    set leaf_net [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+    $leaf_net setSigType CLOCK
+    lappend skip_nets [string map {\\ ""} [$leaf_net getName]]
+    incr gated_leaves
+  }
+}
+set_cts_config -skip_nets $skip_nets
+puts "tpa: $gated_leaves leaf buffers below the clock gates"
+
+# Build the trees
+# Dummy loads are left out. They balanced the H-trees' branch loads at the cost of
+# about a tenth of the clock power, and the balance below reads the arrivals.
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 report_clock_properties
 
 # Hang each SRAM on the nearest leaf of the clk tree
@@ -149,8 +203,8 @@ proc tree_sinks {net} {
 
 # Balance the register groups
 # The tree builder balances the clock gates against the register tree only coarsely:
-# the gated groups arrived 304 to 416 ps against 366 ps for the free registers, and
-# balancing only the early ones left 103 ps of skew. A group is a clock gate's
+# with the gates' strips buffered as above, the groups arrive 302 to 467 ps at SS
+# against 337 ps for the free registers. A group is a clock gate's
 # registers or a free leaf net's. Each pass moves the input of a late group's driver
 # up one level of the tree, to the net ahead of the buffer that feeds it, and puts a
 # buffer ahead of an early group's driver, until every group lies within half a step
