@@ -255,6 +255,15 @@ run is the file named in the first column.
      - 0 congested gcells (block); top 36 at sample-port pins, 0 after repair
      - block OPEN (mutants), top OPEN (levels); --release FAIL on those; make signoff fails on the view comparison (15 nets, up to +1.24 ps of hold at SS)
      - 109,745 block cells, 12,957 um2; top 596.9 um2, 39,781 um of wire
+   * - `clock_tree_power`_ (release 1.1's power and hold buffers; clock tree trials)
+     - ab0a8da
+     - clock tree stage trials on release 1.1's placement; the chosen tree through its detailed route
+     - -0.8 / -0.8 (clock tree), -19.9 / -140.9 (global route)
+     - +326.1 (clock tree), +307.0 (global route)
+     - +13.2 SS, +3.7 FF (clock tree); +10.0 SS, +7.8 FF (global route)
+     - 0 congested gcells
+     - 0 after the detailed route (7 passes)
+     - 108,226 / 12,832.6 (global route)
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement_taps16: placement_taps16.rst
@@ -282,3 +291,4 @@ run is the file named in the first column.
 .. _top_axi_reserved: top_axi_reserved.rst
 .. _release_1_0: release_1_0.rst
 .. _release_1_1: release_1_1.rst
+.. _clock_tree_power: clock_tree_power.rst

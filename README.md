@@ -89,6 +89,29 @@ on setup), and it fails on the release's views at SS on two nets (up to
 ([release_1_1](runs/release_1_1.rst), section After the release). No build
 has run with these scripts yet.
 
+Since release 1.1 the clock tree stage buffers each clock gate's registers
+itself, in strips of at most 24 with one BUFx6f each, before the tree builder
+runs, and builds without dummy loads ([clock_tree_power](runs/clock_tree_power.rst)).
+Release 1.1's breakdown put 6.90 mW of the cells' 25.66 mW in clock buffers,
+3.31 mW of it in the builder's BUFx12 trees below the gates, and found every
+one of its ECO's 456 hold buffers made by skew, 329 of them on scan links. On
+release 1.1's placement the new stage cuts the clock power at SS with the
+default activity from 6.55 to 4.26 mW and the clock buffers from 1,060 BUFx12
+to 266 BUFx12 and 328 BUFx6f, and leaves the skew at about 78 ps. No release
+has been built with it, so the table below still gives release 1.1's figures.
+`make signoff` now runs its steps side by side where one does not read
+another's output, and writes each step's times to build/signoff_times.txt.
+
+The release 1.2 build started at 39fbbc4 in a fresh clone with an empty build
+folder (`make signoff SIGNOFF_FLAGS=--record`) and was stopped, as planned,
+once the block's global route was written, after 5,319 s (placement 1,631 s,
+clock tree 1,105 s, global route 1,531 s). Its clock tree and global route
+equal the trial's figure for figure. A trial of the same tree ran on through
+the detailed route (0 violations after seven passes) into the ECO, whose setup
+repair stopped with RSZ-0074 on the routed database, with and without
+rebuffering ([clock_tree_power](runs/clock_tree_power.rst)). The build cannot go on at
+39fbbc4, and the release will not have been built in one piece.
+
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
 | Coefficients bit-exact against the model | every word | every bench run passes at both levels | signoff bench, ab0a8da (RTL); again in [release_1_1](runs/release_1_1.rst), 7233197 |
@@ -140,9 +163,19 @@ has run with these scripts yet.
   been built on those views. Until one has, sign a top off with flat timing,
   which times the block's netlist, or keep 1.2 ps of hold margin at the
   block's inputs on the release's views.
-- The register skew is 84.5 ps at SS, against about 50 ps aimed for. The
-  latest groups are clock gates with two buffer levels of their own, which
-  the balance could not pull up the tree within 40 um.
+- The register skew is 84.5 ps at SS in release 1.1, against at most 50 ps
+  aimed for. With the gates' registers buffered in strips it is about 78 ps at
+  the clock tree stage on the placement's parasitics. The latest registers
+  lie behind the gates that drive the most strips, whose ICGx1 the flow
+  cannot size because the testbench models only that cell; larger strips, a
+  buffer at the gate and a longer reach for the balance all left that tail
+  within 7 ps ([clock_tree_power](runs/clock_tree_power.rst)).
+- Release 1.2 is not built. Its build ran to the block's global route at
+  39fbbc4, and the ECO of that tree stops in its setup repair with RSZ-0074
+  (above). The power, skew and hold-buffer aims of the clock work are
+  measured only at the clock tree and route stages so far, and the view
+  comparison of a7be41b (pending row `view_arcs`) has still not run in a
+  build.
 - The release was built in four parts with the clone pulled between them,
   not in one piece: on this machine the build takes about eleven hours, more
   than one working period ([release_1_1](runs/release_1_1.rst)).
@@ -152,7 +185,12 @@ has run with these scripts yet.
   from an earlier run, but neither log is kept, so this was not proved
   ([release_1_1](runs/release_1_1.rst)).
 - The block's ECO router passes over the whole block however few nets
-  changed, 146 minutes of the release build on twelve threads.
+  changed, 146 minutes of the release build on twelve threads. It reroutes
+  only the nets whose wires were removed, but its first pass visits every
+  tile and took as long with no net freed as with the ECO's 950; freeing the
+  changed cells' neighbours as well raised the first pass's violations
+  fivefold ([clock_tree_power](runs/clock_tree_power.rst)). Its length
+  follows the violations that the first pass leaves.
 - In the clean clone the lock check is N/A, since it has no copy of the
   locked limits to compare against; run in the project's working copy it
   passes at both levels.
@@ -205,6 +243,20 @@ min for the ECO, 47 min for the views, 111 min for the top's layout, 31 and
 flat timing took 23 and the view comparison 12. Give the block's router
 about 36 GB.
 
+Both builds ran the steps of `make signoff` one after another. Now
+`scripts/signoff_steps.sh` starts each step once the steps whose output it
+reads have ended. After the block's GDS, its views and its `signoff` run side
+by side, the top's layout follows the views, and the block's own checks take
+turns beside them. The top's `signoff` waits for both layouts and the block's
+run, and flat timing, the view comparison and the top's clock and IR checks
+come last. A step whose input failed is reported as not run. Each step's
+start, end and seconds are written to build/signoff_times.txt as the run goes,
+and each step's output to build/signoff_steps/. The release 1.2 build is the
+first to run this way, and has so far run only the block's first stages.
+With the release 1.1 times it would save about 40 minutes, because the block's
+layout and the chain from its views through the top's layout and `signoff` to
+flat timing still run in turn.
+
 Other targets:
 
 | Target | What it does |
@@ -216,8 +268,11 @@ Other targets:
 | `make -C flow cts global_route detail_route eco finish` | the block's stages after placement, to the final database and GDS |
 | `make -C flow views` | the hand-off views: LEF with the reserved M7 tracks open, setup and hold Liberty views at SS, TT and FF, SPEF, netlist, GDS and constraints with the port budgets resolved |
 | `make -C flow/tpa_dual layout` | the top's layout on the block's views |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff` at both levels and the own checks, among them the scan flush, the four-state reset check, flat timing and the view comparison (about 4 h 20 min on fifteen cores at 759a532); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` at both levels and the own checks, among them the scan flush, the four-state reset check, flat timing and the view comparison, side by side where one does not wait for another, with each step's times in build/signoff_times.txt (about 4 h 20 min on fifteen cores at 759a532, one step after another); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make own-checks` | the SLVT share, outline, clock, summed IR, scan flush, four-state reset, flat timing and view checks on what is built |
+| `make power-breakdown` | the block's power from signoff's power table by class and unit, checked against signoff's figures, in build/own_checks/power_breakdown.txt |
+| `make hold-buffers` | the block's ECO hold buffers by the endpoints they serve and whether skew made them, in build/own_checks/hold_buffers.txt |
+| `make route-passes` | the violations, time and memory of every router pass of the block's detailed route and ECO, in build/own_checks/route_passes.txt |
 | `make throughput` | the workload's adaptation cycles at TAPS 12, 16 and 18 against the 24,000-cycle bound |
 | `make handoff` | every hand-off view of both levels in build/handoff, with a manifest |
 | `make flat-timing`, `make view-arcs` | flat timing of both levels on signoff's netlists and parasitics, and the block's views set against it net by net, failing on a view optimistic by over 1 ps |
