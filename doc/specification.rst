@@ -1034,8 +1034,10 @@ layout sooner with its violations counted.
 
 An ECO stage follows on that route. It extracts the wires in a session of its
 own, because extraction drops the router's patches from the database in
-memory. With every placed cell locked, it repairs slew, setup with 5 ps of
-margin and hold with 12 ps, frees the resized cells and legalizes the new
+memory. It reads the global route back from the guides that the database
+keeps, because the repairs build a rebuffered net's tree along its global
+route and a new session holds none until then. With every placed cell
+locked, it repairs slew, setup with 5 ps of margin and hold with 12 ps, frees the resized cells and legalizes the new
 ones. The changed nets are routed globally and then in detail in the same
 session. The detailed router reroutes only the nets whose wires were removed,
 but its first pass still visits every tile of the block and costs about as

@@ -38,6 +38,14 @@ foreach inst [$block getInsts] {
 foreach {layer adjustment} {M2 0.55 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Read the global route back
+# On a routed block the repairs build a net's buffer tree along its global route.
+# A new session holds no global route until it reads the guides saved in the
+# database, so without this a rebuffered net has no route past its driver's gcell
+# and the setup repair stops with RSZ-0074 ("found route to 1 pins").
+if {![grt::have_routes]} {
+  error "$run_dir/8_detail_route.odb holds no global route guides"
+}
 global_route -start_incremental
 
 # Repair slew, setup and hold on the extracted wires
