@@ -65,12 +65,26 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 12
 set_case_analysis 0 [get_ports scan_en]
 
+# Find the cells swapped to another threshold voltage
+# The kit draws every threshold voltage of a cell alike, so such a cell keeps its
+# place, its pins and their wires.
+proc voltage_swap {old new} {
+  set pattern {_ASAP7_75t_(L|SL|R)$}
+  return [expr {[regsub $pattern $old ""] eq [regsub $pattern $new ""]}]
+}
+
 # Free the resized cells
 # A locked cell that was sized up overlaps its neighbour, and only a free cell can
 # be moved off it.
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $locked $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $locked $name]} continue
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters $name] eq $master} continue
+  if {[voltage_swap [dict get $masters $name] $master]} {
+    incr swapped
+  } else {
     $inst setPlacementStatus PLACED
   }
 }
@@ -83,12 +97,16 @@ check_placement -verbose
 
 # Free the wires of every changed cell's nets
 # Their old wires end at moved or missing pins, as do those of nets left with one
-# pin, so they are removed before the route.
+# pin, so they are removed before the route. A cell swapped to another threshold
+# voltage keeps its wires.
 set changed 0
 set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  if {[dict exists $masters $name]} {
+    set master [[$inst getMaster] getName]
+    if {[dict get $masters $name] eq $master || [voltage_swap [dict get $masters $name] $master]} continue
+  }
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -106,7 +124,7 @@ dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "tpa: eco changed $changed cells on [dict size $nets] nets"
+puts "tpa: eco changed $changed cells on [dict size $nets] nets and swapped $swapped to another threshold voltage"
 global_route -end_incremental -congestion_report_file $run_dir/reports/eco_congestion.rpt
 
 # Route the changed nets
@@ -137,6 +155,7 @@ puts "tpa: eco violations $violations"
 # Report the repaired block
 set figures [open $run_dir/figures.txt a]
 puts $figures "eco changed_cells $changed"
+puts $figures "eco voltage_swaps $swapped"
 puts $figures "eco violations $violations"
 close $figures
 extract_and_report eco $run_dir/9_eco.odb
