@@ -88,6 +88,18 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Keep a free site beside each new cell
+# A new cell set flush against a locked one crowds the pins of both, and the
+# router's markers there drew a pass over a worker whose edge cuts a scan flop's
+# SE pin clear of its access points, which stops the router (DRT-1231).
+set new_cells [lmap inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} continue
+  set inst
+}]
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances [lmap inst $new_cells {get_cells [string map {\\ ""} [$inst getName]]}] -left 1 -right 1
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[dict exists $locked [$inst getName]]} { $inst setPlacementStatus PLACED }
