@@ -1037,12 +1037,17 @@ own, because extraction drops the router's patches from the database in
 memory. It reads the global route back from the guides that the database
 keeps, because the repairs build a rebuffered net's tree along its global
 route and a new session holds none until then. With every placed cell
-locked, it repairs slew, setup with 5 ps of margin and hold with 12 ps, frees the resized cells and legalizes the new
-ones. The changed nets are routed globally and then in detail in the same
-session. The detailed router reroutes only the nets whose wires were removed,
-but its first pass still visits every tile of the block and costs about as
-much with nothing to route as with the ECO's 950 nets. Later passes visit only
-the tiles that hold a violation.
+locked, it repairs slew, setup with 5 ps of margin and hold with 12 ps. It
+frees the resized cells and legalizes them and the new cells, each new cell
+with a free site on either side so that it does not crowd the pins of the
+locked cells beside it. A cell swapped to another threshold voltage keeps its
+place and its wires, since the kit draws every voltage of a cell alike and
+they differ only in the implant layers. The nets of the resized and new cells
+are routed globally and then in detail in the same session. The detailed
+router reroutes only the nets whose wires were removed, but its first two
+passes still visit every tile of the block and cost about as much with
+nothing to route as with the ECO's 950 nets. Later passes visit only the
+tiles that hold a violation.
 It runs to the end like the first route, unless ``ECO_ROUTE_END_ITER`` stops
 it for a trial.
 

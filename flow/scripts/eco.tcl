@@ -141,27 +141,56 @@ global_route -end_incremental -congestion_report_file $run_dir/reports/eco_conge
 
 # Route the changed nets
 # The router does not keep to the nets that the incremental global route marked.
-# It assigns tracks to every net and passes over the whole block, about 20 minutes
-# a pass. It runs to the end unless ECO_ROUTE_END_ITER stops it.
+# It assigns tracks to every net and passes over the whole block twice before it
+# keeps to the tiles with violations. It runs to the end unless
+# ECO_ROUTE_END_ITER stops it.
 set drc_report $run_dir/reports/eco_drc.rpt
-set route_options {}
-if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
-  lappend route_options -droute_end_iter $::env(ECO_ROUTE_END_ITER)
-}
-set_thread_count 12
-if {[dict size $nets] > 0} {
-  detailed_route -output_drc $drc_report -verbose 1 {*}$route_options
-} else {
+set routed_odb $run_dir/9_eco_routed.odb
+file delete -force $routed_odb
+if {[dict size $nets] == 0} {
   file copy -force $run_dir/reports/detail_route_drc.rpt $drc_report
+  check_antennas -report_file $run_dir/reports/eco_antennas.txt
+  write_db $routed_odb
 }
+
+# Route in a session of its own, and free a net that stops the router
+# The router stops (DRT-1231) on a pin whose old wire ends in a worker that holds
+# none of the pin's access points, as when the worker's edge cuts a scan flop's
+# wide SE pin a few nanometres from its end. The wire of that pin's net is then
+# removed as well, and the route is run again, at most three times.
+set unrouted_odb $run_dir/9_eco_unrouted.odb
+set route_log $run_dir/logs/eco_route.log
+for {set attempt 1} {[dict size $nets] > 0} {incr attempt} {
+  write_db $unrouted_odb
+  set failed [catch {
+    exec env ECO_ROUTE_IN=$unrouted_odb ECO_ROUTE_OUT=$routed_odb ECO_ROUTE_DRC=$drc_report \
+      openroad -no_init -exit $flow_dir/scripts/eco_route.tcl |& tee $route_log >@ stdout
+  }]
+  if {!$failed && [file exists $routed_odb]} break
+  set log [open $route_log]
+  set text [read $log]
+  close $log
+  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> pin_inst pin_name]} {
+    error "the ECO route failed on attempt $attempt (see $route_log)"
+  }
+  set inst [$block findInst $pin_inst]
+  if {$inst eq "NULL"} { error "the router named $pin_inst, which is not in the block" }
+  set net [[$inst findITerm $pin_name] getNet]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { error "the router stopped at $pin_inst/$pin_name, whose net [$net getName] has no wire left" }
+  odb::dbWire_destroy $wire
+  dict set nets [$net getName] $net
+  puts "tpa: eco route attempt $attempt stopped at $pin_inst/$pin_name, net [$net getName] freed"
+}
+file delete -force $unrouted_odb
 set violations 0
 if {[file exists $drc_report]} {
   set report [open $drc_report]
   set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
   close $report
 }
-check_antennas -report_file $run_dir/reports/eco_antennas.txt
-write_db $run_dir/9_eco.odb
+file rename -force $routed_odb $run_dir/9_eco.odb
+set route_attempts [expr {[dict size $nets] > 0 ? $attempt : 0}]
 puts "tpa: eco violations $violations"
 
 # Report the repaired block
@@ -169,6 +198,7 @@ set figures [open $run_dir/figures.txt a]
 puts $figures "eco changed_cells $changed"
 puts $figures "eco voltage_swaps $swapped"
 puts $figures "eco violations $violations"
+puts $figures "eco route_attempts $route_attempts"
 close $figures
 extract_and_report eco $run_dir/9_eco.odb
 set figures [open $run_dir/figures.txt a]
