@@ -189,8 +189,30 @@ if {[file exists $drc_report]} {
   set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
   close $report
 }
-file rename -force $routed_odb $run_dir/9_eco.odb
 set route_attempts [expr {[dict size $nets] > 0 ? $attempt : 0}]
+
+# Route the violating nets again on the routed block
+# The router can end with a violation that none of its later passes clears, such
+# as the spacing between a new buffer's wire and the SRAM beside it. The nets that
+# the report names are freed in the routed block and routed again, at most twice.
+set cleanups 0
+while {$violations > 0 && $cleanups < 2} {
+  set report [open $drc_report]
+  set free_list [lsort -unique [lmap item [regexp -all -inline {net:\S+} [read $report]] {string range $item 4 end}]]
+  close $report
+  if {[llength $free_list] == 0} break
+  incr cleanups
+  file rename -force $routed_odb $unrouted_odb
+  exec env ECO_ROUTE_IN=$unrouted_odb ECO_ROUTE_OUT=$routed_odb ECO_ROUTE_DRC=$drc_report \
+    ECO_ROUTE_FREE=[join $free_list \n] \
+    openroad -no_init -exit $flow_dir/scripts/eco_route.tcl |& tee $run_dir/logs/eco_cleanup_$cleanups.log >@ stdout
+  file delete -force $unrouted_odb
+  set report [open $drc_report]
+  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
+  close $report
+  puts "tpa: eco cleanup $cleanups freed [llength $free_list] nets, $violations violations left"
+}
+file rename -force $routed_odb $run_dir/9_eco.odb
 puts "tpa: eco violations $violations"
 
 # Report the repaired block
@@ -199,6 +221,7 @@ puts $figures "eco changed_cells $changed"
 puts $figures "eco voltage_swaps $swapped"
 puts $figures "eco violations $violations"
 puts $figures "eco route_attempts $route_attempts"
+puts $figures "eco cleanup_routes $cleanups"
 close $figures
 extract_and_report eco $run_dir/9_eco.odb
 set figures [open $run_dir/figures.txt a]
