@@ -1047,7 +1047,12 @@ are routed globally and then in detail in the same session. The detailed
 router reroutes only the nets whose wires were removed, but its first two
 passes still visit every tile of the block and cost about as much with
 nothing to route as with the ECO's 950 nets. Later passes visit only the
-tiles that hold a violation.
+tiles that hold a violation. The route runs in a session of its own. When the
+router stops on a pin that one of its workers holds without any of the pin's
+access points (DRT-1231), the stage frees that pin's net as well and routes
+again, at most three times. When the route ends with violations, the nets
+that its report names are freed in the routed block and routed again, at
+most twice.
 It runs to the end like the first route, unless ``ECO_ROUTE_END_ITER`` stops
 it for a trial.
 

@@ -274,8 +274,19 @@ the routed database that route no longer reaches every pin of the net. The
 release build of 39fbbc4 will stop there too, since its stages are those of
 this trial. The same repair with ``-skip_buffering`` stopped at the same error
 on the same net, so a move other than rebuffering also builds the net from
-its global route. The cause was not found further, and ``eco.tcl`` is
-unchanged.
+its global route.
+
+The cause lay in the session, not in the route. ``repair_timing`` on a routed
+database takes its parasitics source as the detailed route, and then builds
+a net's tree from the global router's routes. A session that reads the
+routed database holds none until the router reads the guides saved in it,
+and ``eco.tcl`` never asked it to: every net but those rerouted in the
+session had an empty route, so only the loads in the driver's own gcell were
+found. The detailed route stage reads the guides with ``grt::have_routes``
+before it starts, as the kit's own scripts do for a routed database;
+618ef4f makes the ECO do the same before its repairs, and fails if the
+database holds no guides. With it the release 1.2 build's ECO ran its setup
+repair to the end (`release_1_2 <release_1_2.rst>`_).
 
 Power recovery
 --------------
@@ -303,10 +314,78 @@ leaves, and with that the count of cells the ECO changes.
 The router's passes of release 1.1, written by ``scripts/route_passes.py``,
 are in `route_passes_r11.txt <route_passes_r11.txt>`_.
 
+Clock gate clones
+-----------------
+
+A third trial went after the gated tail itself. Every ICGx1 that drives more
+than two strip buffers was cloned before the tree builder ran: the strips were
+split into runs of at most two along the gate's box, and each run got an
+ICGx1 of its own at its centroid, on the original's CLK, ENA and SE nets. The
+clones are ICGx1, the cell that the gate-level models cover, named
+``<gate>/u_cell_clone_<k>`` (the change to ``flow/scripts/cts.tcl`` is
+`cts_gate_clones.diff <cts_gate_clones.diff>`_). Both runs were made at four threads on a copy of
+the release 1.2 build's ``5_detail.odb`` (618ef4f); the unchanged stage
+reproduced the release's ``6_cts.odb`` figure for figure. Skew is
+``scripts/clock_report.tcl`` on the placement's parasitics, clock power
+``report_power`` at SS with the default activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Unchanged stage
+     - 35 clones
+   * - clk register skew at SS
+     - 77.6 ps (326.7 to 404.3)
+     - 66.8 ps (326.2 to 393.0)
+   * - clk register skew at FF
+     - 54.5 ps
+     - 55.4 ps
+   * - mean insertion delay SS / FF
+     - 349.6 / 195.9 ps
+     - 344.5 / 193.6 ps
+   * - clock power at SS
+     - 4.258 mW
+     - 4.378 mW
+   * - ICGx1 / BUFx12 / BUFx2 delay buffers
+     - 160 / 266 / 83
+     - 195 / 275 / 96
+   * - hold buffers of the stage
+     - 3,916
+     - 3,869
+   * - setup at the stage's end
+     - -0.8 ps
+     - -0.8 ps
+   * - cell area
+     - 12,798.5 um2
+     - 12,807.7 um2
+
+On this placement no gate drives more than five strips. The one with five,
+``u_error_unit/u_input_gate`` (103 registers), took 81.6 ps from CLK to GCLK
+and clocked its registers up to 404.3 ps; split in three, its gates take 21
+to 42 ps and its registers arrive at 333 to 351 ps. The gated tail is gone,
+and what sets the skew at both corners is then a free leaf,
+``clkbuf_leaf_2_clk_regs``, with seven ``u_capture/cap_wr_data`` registers
+and the clock pin of ``u_buffer/u_bank0``. The tree builder hung it on a
+branch 152 um to the east, and the net repair put a BUFx6f midway, so its
+registers arrive at 391 to 393 ps at SS. The balance pass cannot move it:
+its input net has one other pin, and the drivers above lie 72 and 152 um
+away, beyond the 40 um reach. The same leaf is the latest group at FF in
+both runs, which is why FF did not move.
+
+With that leaf hung by hand on the nearest branch (59.5 um away), in a
+session that wrote nothing and ran no balance or repair, the clones give
+51.5 ps at SS and 46.7 ps at FF, and the unchanged stage 80.7 and 45.8 ps.
+So the aim comes within reach with both changes, but neither is in the
+flow. The clones were not routed, signed off, simulated at gate level or
+checked for equivalence, and they are placed with ``dbInst_create``, which
+the ``ICG*`` dont_use setting does not stop.
+
 Not run
 -------
 
-The chosen tree has not passed the ECO, nor been through signoff or the own
-checks, and
-its skew, hold buffers and power are estimates from the clock tree and route
-stages' own parasitics, with the default activity for power.
+The figures of this record are estimates from the clock tree and route
+stages' own parasitics, with the default activity for power. The chosen tree
+went through the ECO, signoff and the own checks in the release 1.2 build,
+whose figures are in `release_1_2 <release_1_2.rst>`_. The clock gate clones
+were not routed or signed off.

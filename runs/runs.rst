@@ -264,6 +264,15 @@ run is the file named in the first column.
      - 0 congested gcells
      - 0 after the detailed route (7 passes)
      - 108,226 / 12,832.6 (global route)
+   * - `release_1_2`_ (release 1.2 at d0ab006)
+     - ab0a8da
+     - make signoff from an empty build folder, in four runs at 618ef4f, b90ae9b, 1383a05 and d0ab006 (the ECO stage again in each): both levels to GDS, signoff with --record, the own checks; --release at both levels
+     - block +2.6 / 0; top +15.3 (signoff)
+     - +362.7 (block, ECO)
+     - block +11.7 FF, +12.2 SS (signoff); top +12.3; flat +11.7 FF
+     - 0 congested gcells (block)
+     - block: 1 router violation after the ECO (M2 spacing at u_bank3), signoff routing and clocks (port skew 53.6 ps) FAIL, mutants OPEN; --release FAIL on mutants, routing and clocks; top OPEN (levels, read through a pending row removed after the build), --release FAIL (levels)
+     - 108,516 block cells, 12,756 um2
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement_taps16: placement_taps16.rst
@@ -292,3 +301,4 @@ run is the file named in the first column.
 .. _release_1_0: release_1_0.rst
 .. _release_1_1: release_1_1.rst
 .. _clock_tree_power: clock_tree_power.rst
+.. _release_1_2: release_1_2.rst

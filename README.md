@@ -21,96 +21,84 @@ the plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 
 ## Status
 
-**Release 1.1** is the design at 7233197, built from a fresh clone with an
+**Release 1.2** is the design at d0ab006, built from a fresh clone with an
 empty build folder by `make signoff SIGNOFF_FLAGS=--record`, followed by
-`signoff run --release` at both levels and `make handoff`
-([release_1_1](runs/release_1_1.rst)). The RTL is frozen at ab0a8da. The
-build ran in four parts, with the clone pulled between them (65007e6,
-057a26e, 78313a2, then 7233197), each part going on from the stages that the
-last had stamped; no stage ran twice, and on this machine the whole build
-took about eleven hours. The block's figures equal release 1.0's at every
-stage; only the ECO route's later iterations count differently from the
-record of block_closure (open items). The figures below come from this build unless a row names another
-run. Release 1.0 (759a532) and the build of ecedd8f are recorded in
-[release_1_0](runs/release_1_0.rst).
+`signoff run --release` at both levels ([release_1_2](runs/release_1_2.rst)).
+The RTL is frozen at ab0a8da. Release 1.2 changes the clock tree stage and
+the ECO stage and nothing else. The clock tree buffers each clock gate's
+registers in strips of at most 24 with one BUFx6f each and builds without
+dummy loads ([clock_tree_power](runs/clock_tree_power.rst)). The ECO reads
+the global route back before its repairs, leaves cells swapped to another
+threshold voltage routed, keeps a free site beside each new cell, and routes
+in a session of its own that it runs again when the router stops on a pin
+(DRT-1231). The build did not run in one piece: its ECO stopped three times,
+and the clone was pulled to each fix (618ef4f, b90ae9b, 1383a05, d0ab006),
+with every other stage run once. Its stages come to about 3 h 55 min on fifteen cores when each runs once.
 
-Release 1.1 changes the views, the top's flow and `make signoff`, and no RTL
-and no stage of the block's layout:
+**Neither level is signed off:**
 
-- The block's Liberty views are a setup view and a hold view at each corner,
-  with the block's derates in their margins and the lag of the lumped clock
-  pin load ([view_derates](runs/view_derates.rst),
-  [view_setup_hold](runs/view_setup_hold.rst)), and `scripts/view_arcs.sh`
-  sets them against flat timing with a verdict.
-- The hand-off SDCs are written with every port budget resolved and read
-  without the sign-off installation's `sdc.tcl`.
-- The top routes every net of `u_channel0`'s AXI bus across `u_channel1` on
-  the reserved M7 tracks, and a check after its detailed route stops the flow
-  on a net that leaves them ([top_axi_reserved](runs/top_axi_reserved.rst)).
-  Its global route allows 30 overflow rounds.
-- `make signoff` runs the scan flush, the four-state reset check, flat timing
-  and the view comparison with the other own checks, and fails when one fails.
-- The mutants' pending row separates the command's CPU limit from each
-  survivor's own argument, after a search of the model for survivor 12
-  ([survivor12_search](runs/survivor12_search.rst)).
+- The block `tpa` is SIGNOFF FAIL with 25 checks passed. Routing fails on
+  one M2 spacing violation between `host_data[22]` and the obstruction of
+  SRAM `u_buffer/u_bank3`, beside a hold buffer that the ECO placed 0.16 um
+  from the SRAM, which none of the router's last 41 iterations cleared.
+  Clocks fails on the skew of the port registers, 53.6 ps against at most
+  50 ps: one chain's last scan flop sits in a gated group of the new tree,
+  3.6 ps too late. The mutants check stays open at 25 of 30, as in release
+  1.1. Setup +2.6 ps and hold +11.7 ps pass. `signoff run --release`:
+  SIGNOFF FAIL with 26 passed, record among them, on mutants, routing and
+  clocks.
+- The top `tpa_dual` is SIGNOFF OPEN with 27 checks passed, among them
+  DRC, LVS, routing, electrical (worst slew 252.5 ps) and slack (setup
+  +15.3 ps, hold +12.3 ps). Its levels check read the block's FAIL as open
+  through the pending row `tpa_dual:levels`, written when the block was open
+  on mutants alone; that row was removed after the build, so the top's
+  levels check now fails with the block. `signoff run --release`: SIGNOFF FAIL
+  with 28 passed, record among them, on its levels check alone.
 
-**Neither level is signed off, and `make signoff` fails on one step:**
+After the build, the ECO was given a step that frees the nets named by its
+route's remaining violations in the routed block and routes them again; it
+has not run in a build (open items).
 
-- The view comparison fails at SS: on 15 inputs of `u_channel1` the hold
-  view is optimistic by 1.03 to 1.24 ps, against a tolerance of 1 ps. The
-  view gives each input its whole net's capacitance, which slows the top's
-  driver of the net, and the worst hold path through that driver stays in the
-  top. Every other net at SS, and every net at FF, is within the tolerance. Every other step of `make signoff` passes: both sign-off runs
-  end OPEN as below, and flat timing, the scan flush, the four-state reset
-  check and the SLVT, outline, clock and summed IR checks pass.
-- The block `tpa` is SIGNOFF OPEN with 27 checks passed, among them routing,
-  DRC, LVS, electrical, slack (setup +5.4 ps, hold +11.7 ps) and its die-area
-  goal. It is open on the mutants check alone, 25 of 30 caught with 26
-  needed. The five survivors change no port under any legal input. The
-  proofs of four of them stop at a fixed CPU limit that `patience` does not
-  raise (pending row `tool:`), and those of survivor 21 find a difference in
-  frame 0 at a clock-gate cell, so no longer proof would settle it
-  ([mutants](runs/mutants.rst)). `signoff run --release` gives SIGNOFF FAIL
-  with 28 passed, on this check alone.
-- The top `tpa_dual` is SIGNOFF OPEN with 27 checks passed, among them DRC,
-  LVS, electrical (worst slew 246.6 ps) and slack (setup +35.2 ps, hold
-  +11.0 ps). Its levels check is open only because the block's run is OPEN.
-  `signoff run --release` gives SIGNOFF FAIL with 28 passed, record among
-  them, on the levels check alone.
+The aims of the release, on its final databases, against release 1.1's
+(7233197, [release_1_1](runs/release_1_1.rst)):
 
-After the release, a7be41b gives the hold view each data input's least pin
-capacitance, without the block's wire, and makes the comparison read the
-worst path through each net instead of the pin's slack property, which left
-out the clock reconvergence credit of some transitions. On the release's
-routed top, with views written by those scripts from the release's own
-figures, the comparison passes at both corners (worst +0.0 ps on hold, +0.3 ps
-on setup), and it fails on the release's views at SS on two nets (up to
-+1.2 ps) and on one underated model a corner at both corners
-([release_1_1](runs/release_1_1.rst), section After the release). No build
-has run with these scripts yet.
+| Figure | Release 1.1 | Release 1.2 | Aim |
+|---|---|---|---|
+| Cells' power (signoff power less the macro figure) | 25.659 mW | 23.398 mW (-8.8%) | 10% less: **missed** by 0.31 mW |
+| Power, total / internal / switching / leakage | 58.608 / 32.333 / 9.359 / 0.915 mW | 56.348 / 30.571 / 8.869 / 0.908 mW | |
+| Power, clock / sequential / combinational / macro | 7.058 / 7.196 / 11.405 / 32.949 mW | 4.799 / 7.194 / 11.406 / 32.949 mW | clock power below 1.1's: met |
+| Register skew of clk at SS, signoff's parasitics | 84.5 ps | 90.3 ps | at most 50 ps: **missed** |
+| Register skew of clk at FF | 57.5 ps | 56.8 ps | under 57.5 ps: met |
+| Insertion delay of clk at SS, min / mean / max | 317.7 / not recorded / 402.2 ps | 296.9 / 329.6 / 387.2 ps | |
+| Port register skew (signoff clocks) | passed | 53.6 ps | at most 50 ps: **fails** |
+| Clock buffers | BUFx12 throughout: 267 in the register tree, 772 in the gated subtrees, 86 delay and balance, 592 dummy loads (1,717) | 267 in the register tree (BUFx12), 328 BUFx6f strips, 92 delay and balance, no dummy loads (687) | |
+| Hold buffers, CTS / global route / ECO | 3,884 / 463 / 456 | 3,916 / 404 / 290 | fewer than 456 in the ECO: met; by class: not sorted |
+| Cell area | 12,957 um2 | 12,756 um2 | at most 12,957 um2: met |
+| Setup at SS, block | +5.4 ps | +2.6 ps | met |
+| Hold, block, worst corner | +11.7 ps (FF) | +11.7 ps (FF), +12.2 ps at SS | met |
+| Top setup / hold | +35.2 / +11.0 ps | +15.3 / +12.3 ps | met |
+| Flat timing, setup / hold at SS and FF | +5.4 / +24.6 and +249.3 / +11.0 ps | +2.6 / +12.2 and +251.6 / +11.7 ps | met |
+| View comparison (`make signoff`) | FAIL at SS, 15 nets up to +1.24 ps | PASS at both corners, worst +0.2 ps | within 1 ps: met; pending row `view_arcs` closed |
+| SLVT share | 1.47% | 1.13% | at most 28%: met |
+| Static IR, block VDD / VSS | 0.768% / 0.660% | 0.764% / 0.659% | at most 1.0%: met |
+| Static IR, top VDD / VSS; summed | 0.247% / 1.924%; 1.016% / 2.584% | 0.238% / 1.850%; 1.002% / 2.509% | 2.0%, 3%: met |
+| Wire length, block | 492,144 um | 489,072 um | |
+| Router violations after the ECO | 0 (20 iterations) | 1 (46 iterations run of 65) | 0: **fails** |
+| Detailed route / ECO of the block | 9,407 / 9,806 s | 1,409 / 2,635 s (and 13, 21, 25 min in three stopped runs) | |
 
-Since release 1.1 the clock tree stage buffers each clock gate's registers
-itself, in strips of at most 24 with one BUFx6f each, before the tree builder
-runs, and builds without dummy loads ([clock_tree_power](runs/clock_tree_power.rst)).
-Release 1.1's breakdown put 6.90 mW of the cells' 25.66 mW in clock buffers,
-3.31 mW of it in the builder's BUFx12 trees below the gates, and found every
-one of its ECO's 456 hold buffers made by skew, 329 of them on scan links. On
-release 1.1's placement the new stage cuts the clock power at SS with the
-default activity from 6.55 to 4.26 mW and the clock buffers from 1,060 BUFx12
-to 266 BUFx12 and 328 BUFx6f, and leaves the skew at about 78 ps. No release
-has been built with it, so the table below still gives release 1.1's figures.
-`make signoff` now runs its steps side by side where one does not read
-another's output, and writes each step's times to build/signoff_times.txt.
+Power and its breakdown come from `scripts/power_breakdown.tcl` on each
+release's signoff ([power_breakdown_r12](runs/power_breakdown_r12.txt),
+[power_breakdown_r11](runs/power_breakdown_r11.txt)); the skew from
+`scripts/clock_report.tcl` on signoff's parasitics; the stage times from
+each build on its own machine, release 1.1's the slower
+([release_1_2](runs/release_1_2.rst)). The hold buffers of release 1.2's ECO
+were not sorted by class, because the database holds 290 where the repair
+reports 251 and `scripts/hold_buffers.tcl` stops on the difference.
 
-The release 1.2 build started at 39fbbc4 in a fresh clone with an empty build
-folder (`make signoff SIGNOFF_FLAGS=--record`) and was stopped, as planned,
-once the block's global route was written, after 5,319 s (placement 1,631 s,
-clock tree 1,105 s, global route 1,531 s). Its clock tree and global route
-equal the trial's figure for figure. A trial of the same tree ran on through
-the detailed route (0 violations after seven passes) into the ECO, whose setup
-repair stopped with RSZ-0074 on the routed database, with and without
-rebuffering ([clock_tree_power](runs/clock_tree_power.rst)). The build cannot go on at
-39fbbc4, and the release will not have been built in one piece.
+Release 1.1 (7233197) and its records stay in
+[release_1_1](runs/release_1_1.rst), release 1.0 (759a532) in
+[release_1_0](runs/release_1_0.rst). Rows of the table below that name
+release 1.1 were not measured again.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -118,34 +106,65 @@ rebuffering ([clock_tree_power](runs/clock_tree_power.rst)). The build cannot go
 | Adaptation cycles without stalls, TAPS 12 (as built) | at most 24,000 | 13,346 | signoff bench (workload) and `make throughput`, ab0a8da (RTL) |
 | Adaptation cycles without stalls, TAPS 16 | at most 24,000 | 15,526 | `make throughput` (workload, cases from the model at TAPS 16), ab0a8da (RTL), d82d0a2 |
 | Adaptation cycles without stalls, TAPS 18 | at most 24,000 | 16,854 | `make throughput` (workload, cases from the model at TAPS 18), ab0a8da (RTL), d82d0a2 |
-| Setup at SS, 1.0 GHz, after routing | met | +5.4 ps | signoff slack, [release_1_1](runs/release_1_1.rst), 7233197 (equal in release 1.0) |
-| Hold at SS and FF after routing | met | +11.7 ps (FF) | signoff slack, [release_1_1](runs/release_1_1.rst), 7233197 |
-| AXI clock at SS | met | +329.0 ps (OpenRCX) | the ECO stage's report, [release_1_1](runs/release_1_1.rst), 7233197 |
-| Routing | no violation | 0 router violations after the route (7 passes) and after the ECO (20 iterations); signoff routing passes | signoff routing, [release_1_1](runs/release_1_1.rst), 7233197 |
-| Global route | no overflow | 0 congested gcells | the global route stage, [release_1_1](runs/release_1_1.rst), 7233197 |
-| Cells | planned about 50,000 | 98,244 at synthesis, TAPS 12 (planned size corrected); 100,320 at synthesis without the pin-dense gates; 109,745 routed | [first_synthesis](runs/first_synthesis.rst), [release_1_1](runs/release_1_1.rst), 7233197 |
-| Outline | aspect 1:1 to 1.5:1 at 53%, die at most 29,821 um2 | 200.448 x 148.770 um die (29,820.6 um2), core aspect 1.354, 53.2% at the floorplan, 57.4% routed | scripts/outline_report.tcl and signoff goals, [release_1_1](runs/release_1_1.rst), 7233197 |
-| SLVT share | at most 28% | 1.47% (1,565 of 106,394 cells) | scripts/slvt_share.tcl on the final database, [release_1_1](runs/release_1_1.rst), 7233197 |
-| Clock skew at the registers | about 50 ps aimed for; signoff clocks passes | 84.5 ps at SS (317.7 to 402.2 ps), 57.5 ps at FF, signoff's parasitics; the aim is not met | scripts/clock_report.tcl on the final database, [release_1_1](runs/release_1_1.rst), 7233197 |
+| Setup at SS, 1.0 GHz, after routing | met | +2.6 ps (release 1.1: +5.4 ps) | signoff slack, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Hold at SS and FF after routing | met | +11.7 ps (FF), +12.2 ps at SS | signoff slack, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| AXI clock at SS | met | +362.7 ps (OpenRCX) | the ECO stage's report, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Routing | no violation | **not met**: 0 router violations after the route (7 passes), 1 after the ECO (46 iterations run), an M2 spacing between `host_data[22]` and SRAM `u_buffer/u_bank3`; signoff routing fails on it (release 1.1: 0, pass) | signoff routing, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Global route | no overflow | 0 congested gcells | the global route stage, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Cells | planned about 50,000 | 98,244 at synthesis, TAPS 12 (planned size corrected); 100,320 at synthesis without the pin-dense gates; 108,516 routed (release 1.1: 109,745) | [first_synthesis](runs/first_synthesis.rst), [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Outline | aspect 1:1 to 1.5:1 at 53%, die at most 29,821 um2 | 200.448 x 148.770 um die (29,820.6 um2), core aspect 1.354, 53.2% at the floorplan, 56.7% routed | scripts/outline_report.tcl and signoff goals, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| SLVT share | at most 28% | 1.13% (1,188 of 105,165 cells) | scripts/slvt_share.tcl on the final database, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Clock skew at the registers | about 50 ps aimed for; signoff clocks passes | **not met**: 90.3 ps at SS (296.9 to 387.2 ps), 56.8 ps at FF, signoff's parasitics (release 1.1: 84.5 and 57.5 ps); signoff clocks fails on the port registers' skew, 53.6 ps against at most 50 ps | scripts/clock_report.tcl on the final database and signoff clocks, [release_1_2](runs/release_1_2.rst), d0ab006 |
 | Pin edges, reserved M7 tracks, chains | as specified | pass | scripts/check_floorplan.tcl in CI on a clean checkout of a42ffa5 |
-| Scan shift through every chain | every chain flushes | pass on the final netlist (8 chains, 0 mismatches) | scripts/scan_flush.sh in `make signoff`, [release_1_1](runs/release_1_1.rst), 7233197 |
-| Four-state reset | no control output unknown after reset | pass | scripts/xcheck_reset.sh in `make signoff`, [release_1_1](runs/release_1_1.rst), 7233197 |
+| Scan shift through every chain | every chain flushes | pass on the final netlist (8 chains, 0 mismatches) | scripts/scan_flush.sh in `make signoff`, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Four-state reset | no control output unknown after reset | pass | scripts/xcheck_reset.sh in `make signoff`, [release_1_2](runs/release_1_2.rst), d0ab006 |
 | Coverage | 90% lines and branches | 98.5% (1,464 of 1,487 lines) and 97.5% (693 of 711 branches) | signoff coverage, ab0a8da; the same in [release_1_1](runs/release_1_1.rst), 7233197 |
 | Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20); the five survivors change no port, the proofs of four stop at a fixed CPU limit (pending row `tool:`) and those of survivor 21 end in frame 0 on a clock-gate cell; no sector of 337,057 searched makes survivor 12 visible | [mutants](runs/mutants.rst), [survivor12_search](runs/survivor12_search.rst), 4a7f783; the same in [release_1_1](runs/release_1_1.rst), 7233197 |
-| Static IR drop | 1.0% per rail in the block, 2.0% in the top, 3% summed | block 0.77% (VDD) and 0.66% (VSS); top 0.25% and 1.92%; summed 1.02% and 2.58% | signoff ir at both levels, scripts/ir_drop_sum.py, [release_1_1](runs/release_1_1.rst), 7233197 |
-| DRC, LVS | clean | pass at both levels (no marker in the judged rules of the sampled windows, 63 of 315 in the block and 157 of 782 in the top; LVS traced clean) | signoff drc and lvs, [release_1_1](runs/release_1_1.rst), 7233197; [drc_and_slew](runs/drc_and_slew.rst) |
+| Static IR drop | 1.0% per rail in the block, 2.0% in the top, 3% summed | block 0.76% (VDD) and 0.66% (VSS); top 0.24% and 1.85%; summed 1.00% and 2.51% | signoff ir at both levels, scripts/ir_drop_sum.py, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| DRC, LVS | clean | pass at both levels (no marker in the judged rules of the sampled windows, 63 of 315 in the block and 157 of 782 in the top; LVS traced clean) | signoff drc and lvs, [release_1_2](runs/release_1_2.rst), d0ab006; [drc_and_slew](runs/drc_and_slew.rst) |
 | Antennas | clean | not applicable: the kit has no antenna rules | signoff antenna |
-| Top `tpa_dual`: setup and hold after routing | met | signoff slack passes; setup +35.2 ps, hold +11.0 ps (release 1.0: +10.4 and +14.3 ps) | signoff slack on the top, [release_1_1](runs/release_1_1.rst), 7233197 |
-| Top slew | at most 320 ps | every pin within; worst 246.6 ps at SS, 241.1 ps at FF (310.5 ps at ecedd8f, 299.7 ps in release 1.0) | signoff electrical on the top, [release_1_1](runs/release_1_1.rst), 7233197 |
-| Top routing | no violation | 0 router violations before and after the slew sizing, clock balance and reroute, every net routed; signoff routing and LVS pass; 39,781 um of wire (48,776 um in release 1.0) | signoff routing on the top, [release_1_1](runs/release_1_1.rst), 7233197 |
-| Top clock pins, skew between an instance's `clk` and `axi_clk` | at most 25 ps | 9.7 and -2.0 ps at SS, 7.0 and -4.8 ps at FF | scripts/clock_report.tcl with `DESIGN=tpa_dual` and signoff's parasitics, [release_1_1](runs/release_1_1.rst), 7233197 |
-| Flat timing across both levels | met | pass: setup +5.4 ps, hold +24.6 ps at SS and +11.0 ps at FF in func and scan shift, every loaded net annotated, no endpoint unconstrained | scripts/flat_timing.sh in `make signoff` on signoff's netlists and the joined SPEF, [release_1_1](runs/release_1_1.rst), 7233197 |
+| Top `tpa_dual`: setup and hold after routing | met | signoff slack passes; setup +15.3 ps, hold +12.3 ps (release 1.1: +35.2 and +11.0 ps) | signoff slack on the top, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Top slew | at most 320 ps | every pin within; worst 252.5 ps at SS, 250.5 ps at FF (246.6 ps in release 1.1, 299.7 ps in release 1.0) | signoff electrical on the top, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Top routing | no violation | 0 router violations before and after the slew sizing, clock balance and reroute, every net routed; signoff routing and LVS pass; 40,019 um of wire (39,781 um in release 1.1) | signoff routing on the top, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Top clock pins, skew between an instance's `clk` and `axi_clk` | at most 25 ps | 8.9 and -0.0 ps at SS, 6.9 and -3.6 ps at FF | scripts/clock_report.tcl with `DESIGN=tpa_dual` and signoff's parasitics, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Flat timing across both levels | met | pass: setup +2.6 ps, hold +12.2 ps at SS and +11.7 ps at FF in func and scan shift, every loaded net annotated, no endpoint unconstrained | scripts/flat_timing.sh in `make signoff` on signoff's netlists and the joined SPEF, [release_1_2](runs/release_1_2.rst), d0ab006 |
 | Liberty views with the block's derates | as in the block's sign-off | check margins derated: +13.2 to +28.7 ps of setup and +13.6 to +24.0 ps of hold added at SS, +8.3 to +16.7 and +8.5 to +14.5 ps at FF; a setup view from the latest and a hold view from the earliest clock-to-output paths at each corner | flow/scripts/write_liberty.tcl and derate_liberty.py, [view_derates](runs/view_derates.rst), ecedd8f; [view_setup_hold](runs/view_setup_hold.rst) |
-| Views never optimistic against flat timing | within 1 ps for the check each view serves | **not met** at SS: the hold view is optimistic by 1.03 to 1.24 ps on 15 inputs of `u_channel1`, through the capacitance of those inputs; within at FF (worst +0.5 ps) and for setup at both corners (+0.3 and +0.1 ps). Release 1.0's single models were optimistic by up to 353.5 ps on setup and 25.1 ps on hold. After the release (a7be41b, on the release's routed top, not a build): pass at both corners, worst +0.0 ps on hold and +0.3 ps on setup; pending row `view_arcs` | scripts/view_arcs.sh in `make signoff`, [release_1_1](runs/release_1_1.rst), 7233197 |
-| Top's AXI bus over `u_channel1` | every net on the reserved M7 tracks | 111 of 111 nets cross on reserved tracks, 0 round, longest 190.0 um, 19,246.2 um in all, 0 router violations; at ecedd8f 19 of 71 north-bound inputs went round `u_channel1`, longest 227.9 um | flow/tpa_dual/scripts/check_axi_routes.tcl in the top's flow, [release_1_1](runs/release_1_1.rst), 7233197; [top_axi_routes](runs/top_axi_routes.rst) |
+| Views never optimistic against flat timing | within 1 ps for the check each view serves | pass at both corners: worst +0.0 ps on hold and +0.2 ps on setup, 0 nets over 1 ps (release 1.1: 15 inputs of `u_channel1` up to +1.24 ps on hold at SS; release 1.0's single models up to 353.5 ps on setup and 25.1 ps on hold) | scripts/view_arcs.sh in `make signoff`, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Top's AXI bus over `u_channel1` | every net on the reserved M7 tracks | 111 of 111 nets cross on reserved tracks, 19,258.2 um in all, 0 router violations; at ecedd8f 19 of 71 north-bound inputs went round `u_channel1`, longest 227.9 um | flow/tpa_dual/scripts/check_axi_routes.tcl in the top's flow, [release_1_2](runs/release_1_2.rst), d0ab006; [top_axi_routes](runs/top_axi_routes.rst) |
 
 ## Open items
 
+- The block's routing fails on one M2 spacing violation that release 1.2's
+  ECO route left, between `host_data[22]` and SRAM `u_buffer/u_bank3`, at a
+  hold buffer placed 0.16 um west of the SRAM. The ECO now frees the nets
+  that its route's remaining violations name and routes them again on the
+  routed block, at most twice, but that step has not run in a build: its one
+  trial, on release 1.2's `9_eco.odb`, was stopped by the kernel for memory
+  beside the block's signoff ([release_1_2](runs/release_1_2.rst)).
+- The block's clocks check fails on the skew of its port registers, 53.6 ps
+  against at most 50 ps, since one chain's last scan flop sits in a gated
+  group that the strips leave late. The register skew is 90.3 ps at SS
+  (84.5 ps in release 1.1) against the 50 ps aimed for, and 56.8 ps at FF.
+  The latest groups are a free leaf that the tree builder hung on a branch
+  152 um away (with the clock pin of `u_buffer/u_bank0`), and the gates that
+  drive the most strips, whose ICGx1 the flow cannot size because the
+  testbench models only that cell. Larger strips, a buffer at the gate, a
+  longer reach for the balance and, on release 1.2's placement, 35 clones of
+  the busiest gates (77.6 to 66.8 ps at the clock tree stage, 51.5 ps with
+  the stray leaf hung by hand on its nearest branch) have been tried; none
+  is in the flow ([clock_tree_power](runs/clock_tree_power.rst), pending row
+  `clock_skew`).
+- The cells' power of release 1.2 is 8.8% below release 1.1's, all of it in
+  the clock tree, against the 10% aimed for (0.31 mW short). Power recovery
+  with `repair_timing -recover_power` gained nothing on release 1.1's global
+  route and cost 2.5 ns of total negative slack; operand isolation in the
+  RTL, which the breakdown would have to justify, was not tried.
+- The hold buffers of release 1.2's ECO were not sorted by class: the
+  database holds 290 new hold buffers where the repair reports 251, and
+  `scripts/hold_buffers.tcl` stops on the difference, whose cause was not
+  found. Release 1.1's 456 were all made by skew, 329 of them on scan links,
+  which a scan order that follows the clock leaves would avoid; that order
+  has not been tried.
 - The block's mutants check stays at 25 of 30 with 26 needed. The five
   survivors change no port under any legal input. The proofs of survivors 0,
   6, 12 and 26 stop at a fixed CPU limit that `patience` does not raise, which
@@ -153,44 +172,25 @@ rebuffering ([clock_tree_power](runs/clock_tree_power.rst)). The build cannot go
   at once on its inverted clock at a clock-gate cell. A search of 337,057
   sectors with the model found none that makes survivor 12 visible
   ([mutants](runs/mutants.rst), [survivor12_search](runs/survivor12_search.rst)). This one row
-  keeps both levels OPEN (the top through its levels check) and fails
-  `signoff run --release` at both.
-- `make signoff` of release 1.1 fails on the view comparison: its hold views
-  at SS read up to 1.24 ps more slack than flat timing on 15 inputs of
-  `u_channel1` (pending row `view_arcs`). a7be41b changes the hold views'
-  input capacitance and the comparison's measure, and passes on the
-  release's routed top, but no build has run with it, and the top has not
-  been built on those views. Until one has, sign a top off with flat timing,
-  which times the block's netlist, or keep 1.2 ps of hold margin at the
-  block's inputs on the release's views.
-- The register skew is 84.5 ps at SS in release 1.1, against at most 50 ps
-  aimed for. With the gates' registers buffered in strips it is about 78 ps at
-  the clock tree stage on the placement's parasitics. The latest registers
-  lie behind the gates that drive the most strips, whose ICGx1 the flow
-  cannot size because the testbench models only that cell; larger strips, a
-  buffer at the gate and a longer reach for the balance all left that tail
-  within 7 ps ([clock_tree_power](runs/clock_tree_power.rst)).
-- Release 1.2 is not built. Its build ran to the block's global route at
-  39fbbc4, and the ECO of that tree stops in its setup repair with RSZ-0074
-  (above). The power, skew and hold-buffer aims of the clock work are
-  measured only at the clock tree and route stages so far, and the view
-  comparison of a7be41b (pending row `view_arcs`) has still not run in a
-  build.
-- The release was built in four parts with the clone pulled between them,
-  not in one piece: on this machine the build takes about eleven hours, more
-  than one working period ([release_1_1](runs/release_1_1.rst)).
+  keeps both levels OPEN at best (the top through its levels check) and
+  fails `signoff run --release` at both.
+- Release 1.2 was not built in one piece. Its ECO stopped three times
+  (DRT-1231 at one scan flop's SE pin), and the clone was pulled to each fix;
+  the ECO ran four times and every other stage once
+  ([release_1_2](runs/release_1_2.rst)).
+- The block's ECO router passes over the whole block twice however few nets
+  changed, about 13 minutes on twelve threads in release 1.2 and 87 minutes
+  in release 1.1. It reroutes only the nets whose wires were removed, but its
+  first two passes visit every tile and took as long with no net freed as
+  with the ECO's 950 in a probe on release 1.1; freeing the changed cells'
+  neighbours as well raised the first pass's violations fivefold
+  ([clock_tree_power](runs/clock_tree_power.rst)). The router has no mode
+  that keeps to given nets or tiles.
 - The ECO route of release 1.1 took 20 iterations to 0 violations, where the
   record of block_closure gives 7; the first three are equal, and every
   figure after it is equal. The times point to block_closure's record coming
   from an earlier run, but neither log is kept, so this was not proved
   ([release_1_1](runs/release_1_1.rst)).
-- The block's ECO router passes over the whole block however few nets
-  changed, 146 minutes of the release build on twelve threads. It reroutes
-  only the nets whose wires were removed, but its first pass visits every
-  tile and took as long with no net freed as with the ECO's 950; freeing the
-  changed cells' neighbours as well raised the first pass's violations
-  fivefold ([clock_tree_power](runs/clock_tree_power.rst)). Its length
-  follows the violations that the first pass leaves.
 - In the clean clone the lock check is N/A, since it has no copy of the
   locked limits to compare against; run in the project's working copy it
   passes at both levels.
@@ -251,11 +251,11 @@ turns beside them. The top's `signoff` waits for both layouts and the block's
 run, and flat timing, the view comparison and the top's clock and IR checks
 come last. A step whose input failed is reported as not run. Each step's
 start, end and seconds are written to build/signoff_times.txt as the run goes,
-and each step's output to build/signoff_steps/. The release 1.2 build is the
-first to run this way, and has so far run only the block's first stages.
-With the release 1.1 times it would save about 40 minutes, because the block's
-layout and the chain from its views through the top's layout and `signoff` to
-flat timing still run in turn.
+and each step's output to build/signoff_steps/. The release 1.2 build ran this way on a faster machine of fifteen
+cores: the block from synthesis to its detailed route in about 1 h 15 min, its
+last ECO and GDS in 47 min, the views and the block's `signoff` side by side
+in 25 min, then the top's layout in 39 min, the top's `signoff` in 22 min and
+flat timing and the view comparison in 29 min ([release_1_2](runs/release_1_2.rst)).
 
 Other targets:
 
