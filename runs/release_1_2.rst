@@ -232,9 +232,14 @@ bank's west side, and its wire ends 13 nm short of the bank's M2
 obstruction. The route stage ran on, and signoff's routing check failed on
 it. After the build, the ECO was given a second step: when its route ends
 with violations, the nets that the report names are freed in the routed
-block and routed again, at most twice. It has not run in a build. A trial of
-it on this build's ``9_eco.odb`` was stopped by the kernel for memory while
-the block's signoff and views ran beside it, and was not run again.
+block and routed again, at most twice. It has not run in a build. Its step on
+this build's ``9_eco.odb`` (``flow/scripts/eco_route.tcl`` with
+``host_data[22]`` freed, twelve threads, 06:15 to 06:36 UTC, after the
+build) counted 65, 54 and 54 violations in its first passes and ended with
+the same violation one row further south, at (32.495, 89.748) um: the net's
+wire still runs along the bank's west side to the buffer beside it. So the
+step does not clear this violation; moving the buffer off the SRAM's side
+would.
 
 The ECO's figures after its extraction, against release 1.1's::
 
@@ -485,7 +490,8 @@ Not run
 -------
 
 - The hold buffers of the ECO were not sorted by class (above).
-- The ECO's second route step on the routed block has not run in a build.
+- The ECO's second route step on the routed block has not run in a build;
+  run alone on this build's ECO database it did not clear the violation.
 - So whether any of the ECO's hold buffers sits on a register-to-register
   path whose need came from skew was not measured.
 - The power has no split by phase of the workload, since signoff's activity

@@ -138,9 +138,11 @@ release 1.1 were not measured again.
   ECO route left, between `host_data[22]` and SRAM `u_buffer/u_bank3`, at a
   hold buffer placed 0.16 um west of the SRAM. The ECO now frees the nets
   that its route's remaining violations name and routes them again on the
-  routed block, at most twice, but that step has not run in a build: its one
-  trial, on release 1.2's `9_eco.odb`, was stopped by the kernel for memory
-  beside the block's signoff ([release_1_2](runs/release_1_2.rst)).
+  routed block, at most twice, but that step has not run in a build, and
+  run alone on release 1.2's `9_eco.odb` it left the same violation one row
+  further south, since the net still runs along the SRAM's side to the
+  buffer; the buffer has to move off the SRAM's side
+  ([release_1_2](runs/release_1_2.rst)).
 - The block's clocks check fails on the skew of its port registers, 53.6 ps
   against at most 50 ps, since one chain's last scan flop sits in a gated
   group that the strips leave late. The register skew is 90.3 ps at SS
