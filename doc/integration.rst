@@ -511,10 +511,14 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``axi_aresetn`` the ``axi_clk``
 domain, both active low. Each enters a two-flop synchronizer inside the block
 that synchronizes its assertion and its release, so you may drive both pins
-asynchronously and from any source. Their effect starts and ends two or three
-cycles of the domain's clock after the pin changes, and each domain can be
-reset alone with the outcome that *Parana-TPA interface*, section Resets,
-gives.
+asynchronously and from any source that keeps to one limit. Hold
+``axi_aresetn`` low for at least four rising edges of ``axi_clk``, at the
+block's pin and at that of ``tpa_dual``. A shorter pulse can end before the
+synchronized reset takes effect, and a transfer after it can then be lost or
+get an old response.
+The effect of each pin starts and ends two or three cycles of the domain's
+clock after the pin changes, and each domain can be reset alone with the
+outcome that *Parana-TPA interface*, section Resets, gives.
 
 The block's constraints bound the path from each reset pin to its first
 synchronizer stage to 500 ps in ``func`` and 5 ns in ``scan_shift``, with no

@@ -273,11 +273,16 @@ fields mean:
 
 * BUSY is 1 from an accepted START until the adaptation ends.
 * DONE is set when an adaptation ends and cleared by the next accepted START.
+  BUSY and DONE change in different cycles, so for one ``axi_clk`` cycle after
+  an accepted START and one at the end STATUS reads BUSY 0 and DONE 0. Wait
+  for DONE or ``irq``, not for BUSY to fall.
 * CORE_RESET is 1 while the AXI domain sees the core in reset.
 * SOLVE_ERROR is set when solve 1 fails. BIN_ERROR[b] is set when bin b of
-  solve 2 fails. Both are cleared when solve 1 of the next adaptation starts.
-* PHASE is 0 idle, 1 capture and pass 1, 2 solve 1, 3 pass 2, 4 solve 2 and 5
-  final coefficient writes.
+  solve 2 fails. Both are cleared two ``clk`` cycles after PHASE changes to 2
+  in the next adaptation, so one read can show PHASE 2 with the old error
+  bits.
+* PHASE is 0 idle, 1 capture and pass 1, 2 solve 1, 3 pass 2, 4 solve 2 and
+  its coefficient writes, and 5 drain of the coefficient port.
 
 IRQ_STATUS.DONE_EVENT is set when an adaptation ends and cleared by writing 1
 to bit 0. If the core sets it in the same cycle as a host clears it, it stays
@@ -287,8 +292,9 @@ follows a change of either one ``axi_clk`` cycle later.
 ADAPT_CYCLES and STALL_CYCLES are held in the core. They are cleared at START
 and hold their final values once the adaptation has ended. Values read during
 an adaptation are intermediate.
-ADAPT_CYCLES runs from the first captured pair to the cycle in which the last
-coefficient word is accepted, or to the end of the adaptation if no word is
+ADAPT_CYCLES counts the ``clk`` cycles from the rising edge at which the
+sample port takes the first pair to the edge at which the coefficient port
+transfers the last word, or at which the adaptation ends if no word is
 written.
 
 AXI behaviour
@@ -353,9 +359,10 @@ Buffer and store reads
 Reads of the buffer and store windows are served by the core. The AXI domain
 passes the request to the core, the core performs the read and holds the data,
 and the AXI domain returns it on the R channel. You see this only as a longer
-and variable read latency of a few ``axi_clk`` cycles. The data is held in the
-core until the AXI domain has taken it, so a bank conflict cannot lose a
-read.
+and variable read latency. A buffer or store read is answered at most five
+``axi_clk`` cycles after its address handshake, and a register read two. The
+data is held in the core until the AXI domain has taken it, so a bank conflict
+cannot lose a read.
 
 The buffer can be read whenever the core is out of reset, also during an
 adaptation. A 64-bit buffer word takes two reads, which are not atomic. If you
@@ -466,9 +473,9 @@ Each word is delivered once, in the order below.
      - As above.
 
 The equalizer and target words (15 at TAPS = 12) are written in index order
-while pass 2 runs. The predictor words follow after solve 2, bin 0 to 7 and
-P1, P2, NS within a bin. The two groups do not interleave. The leading target
-tap G_0 is fixed at 1.0 and is not written. A slow receiver lengthens the
+while pass 2 runs. The predictor words follow once solve 2 has solved the
+eight bins, bin 0 to 7 and P1, P2, NS within a bin. The two groups do not
+interleave. The leading target tap G_0 is fixed at 1.0 and is not written. A slow receiver lengthens the
 adaptation, which ends only when the port is empty, and changes no value.
 
 While the core is in reset ``coef_valid`` is low. A word that has not been
@@ -500,9 +507,12 @@ domain's clock after the pin changes. The core reset lasts at least two
    * - Other domain
      - The AXI domain keeps its registers and sets STATUS.CORE_RESET. STATUS
        reads BUSY 0, PHASE 0, SOLVE_ERROR 0 and BIN_ERROR 0, and
-       ADAPT_CYCLES and STALL_CYCLES read 0. START is ignored. Each buffer
-       or store read, including one in flight, is answered at once with SLVERR
-       and data 0.
+       ADAPT_CYCLES and STALL_CYCLES read 0. In the first ``axi_clk`` cycle
+       in which CORE_RESET reads 1, PHASE, SOLVE_ERROR, BIN_ERROR,
+       ADAPT_CYCLES and STALL_CYCLES can still read their values from before
+       the reset. START is ignored. A buffer or store read that the AXI domain
+       has not yet answered gets SLVERR and data 0 at once, even if the core
+       had its data. One that it has answered keeps its response.
      - The core drops a pending host read and any event held for the AXI
        domain. A running adaptation goes on with the configuration latched at
        START and writes its coefficients. If it ends during the AXI reset,
@@ -512,10 +522,12 @@ domain's clock after the pin changes. The core reset lasts at least two
        A buffer or store read or a START issued before that is treated as
        above. From then on reads return data and START is accepted, so you
        should read CORE_RESET as 0 before you start an adaptation.
-     - The ready signals rise when the synchronized AXI reset ends. An access
-       presented in the first cycle after ``axi_aresetn`` rises waits for them
-       and then completes normally. The first buffer read returns the right
-       data, and STATUS shows the core's live state (BUSY can be 1).
+     - The ready signals rise when the synchronized AXI reset ends. After a
+       pulse as long as *Parana-TPA integration notes*, section Resets,
+       requires, an access presented in the first cycle after
+       ``axi_aresetn`` rises waits for them and then completes normally. The
+       first buffer read returns the right data, and STATUS shows the core's
+       live state (BUSY can be 1).
 
 Requests that meet
 ==================

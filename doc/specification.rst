@@ -102,11 +102,11 @@ STATUS.PHASE reports them.
        equalizer and target words to the coefficient port at the same time.
    * - 4
      - Solve 2
-     - The solver computes the predictor taps and noise scale of each bin.
+     - The solver computes the predictor taps and noise scale of each bin,
+       then writes the predictor and noise-scale words, one every six cycles.
    * - 5
-     - Final writes
-     - The predictor and noise-scale words are written, and the block waits
-       until the coefficient port is empty.
+     - Port drain
+     - The block waits until the coefficient port is empty.
 
 At the end of phase 5 the adaptation is done. The core sets STATUS.DONE and
 IRQ_STATUS.DONE_EVENT and keeps the cycle and stall counts of the adaptation
@@ -554,8 +554,8 @@ Throughput
 The specification's limit is 24,000 ``clk`` cycles from the first captured
 pair to the last coefficient accepted, at 16 taps without stalls and with
 ``coef_ready`` held high. The budget below is derived at 16 taps. The two solve
-figures are measured by the solver's unit testbench at 16 taps, and the other
-phases follow from the schedule.
+figures are measured by the solver's unit testbench at 16 taps, the port drain
+is an allowance, and the other phases follow from the schedule.
 
 .. list-table::
    :header-rows: 1
@@ -580,10 +580,13 @@ phases follow from the schedule.
        equalizer and target words are written during the pass.
    * - Solve 2
      - 1,512
-     - Measured. About 50 operations per bin, eight bins.
-   * - Final writes
+     - Measured from solve 2's start to the hand-off of its last word. About
+       50 operations per bin for eight bins, then the 24 predictor and
+       noise-scale words at one every six cycles.
+   * - Port drain
      - 100
-     - 24 words at one per cycle, plus the port and the end of the adaptation.
+     - Allowance for the last word to leave the coefficient port and for the
+       end of the adaptation.
    * - Total
      - 15,644
      - 8,356 cycles (35%) below the limit.
@@ -1135,10 +1138,14 @@ slice below exists once for each channel.
 
 A register slice holds an output register and one skid entry, and its
 ``ready`` output comes from a flop. It adds one cycle to every transfer and
-passes one word per cycle. The top's own flops are reset through
-``u_reset_core`` and ``u_reset_axi`` (``tpa_reset_sync``). The instances
-receive the raw ``rst_n`` and ``axi_aresetn`` and synchronize them inside.
-The top's ports have the block's port budgets.
+passes one word per cycle. The top's sample register and coefficient slice
+each add one cycle to the span that ADAPT_CYCLES counts, seen at the top's
+ports. DONE and ``irq`` are set when the block's port is empty. Up to two
+words can then still wait in the top's coefficient slice, and a core reset
+loses them. The top's own flops are reset through ``u_reset_core`` and
+``u_reset_axi`` (``tpa_reset_sync``). The instances receive the raw ``rst_n``
+and ``axi_aresetn`` and synchronize them inside. The top's ports have the
+block's port budgets.
 
 Floorplan of the top
 --------------------
