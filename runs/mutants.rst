@@ -217,4 +217,22 @@ proofs of survivors 0, 6, 12 and 26 stop. The rest of the row gives each
 survivor's own argument, and for survivor 21 that its proofs end in frame 0
 on the clock-gate cell, so no time limit would settle it.
 
+Retry at e3dcbbc
+----------------
+
+The tool's notes ask again for every ``tool:`` row to be tried. Signoff is
+still 1.6d. The mutants check ran alone in the working copy at e3dcbbc (RTL
+and benches as above)::
+
+   signoff run signoff/tpa.toml --only mutants -j 14 --out build/mut_try
+
+It drew the same mutants and left the same survivors (0, 6, 12, 21 and 26;
+93, 96 and 97 in control logic), with ``prlimit --cpu=20`` (51) and
+``prlimit --cpu=19`` (10) in the proof commands::
+
+   OPEN  mutants      1 of 2 items passed, 145 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The pending row keeps its ``tool:`` reason.
+
 .. _survivor12_search: survivor12_search.rst
