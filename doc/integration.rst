@@ -534,7 +534,9 @@ Scan chains
 ===========
 
 Every register is scanned except the synchronizer stages. The flow stitches
-eight chains by placement, each within one clock domain. In ``scan_shift`` the
+eight chains by placement, each within one clock domain, and ends each on a
+flop that no clock gate clocks and that the built tree clocks near its
+clock's mean arrival (*Parana-TPA specification*, Design for test). In ``scan_shift`` the
 tester holds ``test_mode`` and ``scan_en`` at 1 and drives ``clk`` and
 ``axi_clk`` at 10 ns. In ``func`` both are held at 0.
 

@@ -1043,7 +1043,12 @@ route and a new session holds none until then. With every placed cell
 locked, it repairs slew, setup with 5 ps of margin and hold with 12 ps. It
 frees the resized cells and legalizes them and the new cells, each new cell
 with a free site on either side so that it does not crowd the pins of the
-locked cells beside it. A cell swapped to another threshold voltage keeps its
+locked cells beside it. During that legalization a placement blockage that
+reaches 1 um beyond each SRAM keeps those cells off the SRAMs' sides: the
+SRAMs' obstruction covers M1 to M3 over the whole macro, and a cell set
+against it leaves the router M2 wires from its pins within spacing of that
+obstruction. The locked cells stay where they are, and the blockages are
+removed after legalization. A cell swapped to another threshold voltage keeps its
 place and its wires, since the kit draws every voltage of a cell alike and
 they differ only in the implant layers. The nets of the resized and new cells
 are routed globally and then in detail in the same session. The detailed
@@ -1067,6 +1072,20 @@ The RTL uses plain flops and ties ``scan_out`` to 0. The flow swaps the flops
 for scan flops and stitches eight chains (``scan_in[7:0]`` to
 ``scan_out[7:0]``) in placement order, because scan insertion with
 scan_replace fails on ASAP7. Each chain holds flops of one clock domain only.
+
+The last flop of a chain drives its ``scan_out`` port, so it is one of the
+port registers, whose clock arrival sign-off holds within 50 ps of the mean
+arrival of its clock's registers. Once the clock tree is built, a chain whose
+last flop sits behind a clock gate, or arrives more than 10 ps from its
+clock's mean at SS or FF, ends instead on the nearest flop of the same clock
+that no gate clocks and that arrives within 10 ps of the mean. That flop may
+come from any chain of the clock, since about three quarters of the ``clk``
+registers sit behind gates and a chain laid over gated units can hold none.
+It leaves its place, its two neighbours are joined, and it follows the old
+last flop, so every flop stays in a chain; the two chains' lengths change by
+one each, and with them the polarity at their ``scan_out`` ports. No chain's
+last flop is taken, nor a reset synchronizer's flop, nor a flop whose scan
+input, or whose successor's, hangs behind a buffer.
 
 Each clock gate takes ``scan_en`` as its test enable, so all gated registers
 are clocked during shift. With ``test_mode`` at 1 the reset synchronizers are

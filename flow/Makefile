@@ -118,7 +118,7 @@ clean:
 	rm -rf $(RUN_DIR)
 
 # Stages after detailed placement
-CTS_INPUTS := $(RUN_DIR)/5_detail.odb $(COMMON) $(FLOW_DIR)/scripts/cts.tcl
+CTS_INPUTS := $(RUN_DIR)/5_detail.odb $(COMMON) $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/scan_ends.tcl
 GLOBAL_ROUTE_INPUTS := $(RUN_DIR)/6_cts.odb $(COMMON) $(FLOW_DIR)/scripts/global_route.tcl
 DETAIL_ROUTE_INPUTS := $(RUN_DIR)/7_global_route.odb $(COMMON) $(FLOW_DIR)/scripts/detail_route.tcl
 ECO_INPUTS := $(RUN_DIR)/8_detail_route.odb $(COMMON) $(addprefix $(FLOW_DIR)/scripts/,eco.tcl eco_route.tcl eco_util.tcl extract.tcl)

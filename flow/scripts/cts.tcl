@@ -389,6 +389,10 @@ puts [format "tpa: %d buffers at the axi_clk root, mean insertion delay clk %.1f
 
 # Follow the tree in the port budgets
 read_sdc $project_dir/flow/constraints/tpa_func.sdc
+
+# End the scan chains near the clocks' mean arrivals
+source $flow_dir/scripts/scan_ends.tcl
+estimate_parasitics -placement
 report_corners cts_built
 
 # Repair setup

@@ -100,10 +100,50 @@ set new_cells [lmap inst [$block getInsts] {
 if {[llength $new_cells] > 0} {
   set_placement_padding -instances [lmap inst $new_cells {get_cells [string map {\\ ""} [$inst getName]]}] -left 1 -right 1
 }
+
+# Keep the moving cells off the SRAMs' sides
+# The SRAMs' obstruction covers M1 to M3 over the whole macro. A cell set against
+# an SRAM's side, as the legalizer sets a hold buffer next to the SRAM pin that it
+# serves, leaves the router M2 wires from its pins within spacing of that
+# obstruction. While the repairs are legalized, a placement blockage that reaches
+# sram_margin beyond each SRAM keeps the new and resized cells away; the locked
+# cells stay where they are. The blockages are removed after legalization.
+set sram_margin 1.0
+set srams [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inst
+}]
+set sram_blockages {}
+foreach inst $srams {
+  set box [$inst getBBox]
+  set margin [dbu $sram_margin]
+  lappend sram_blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
 detailed_placement
+foreach blockage $sram_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst [$block getInsts] {
   if {[dict exists $locked [$inst getName]]} { $inst setPlacementStatus PLACED }
 }
+
+# Count the new cells that stand within the margin of an SRAM
+set near_sram 0
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} continue
+  set box [$inst getBBox]
+  foreach sram $srams {
+    set sram_box [$sram getBBox]
+    set margin [dbu $sram_margin]
+    if {[$box xMax] > [$sram_box xMin] - $margin && [$box xMin] < [$sram_box xMax] + $margin &&
+        [$box yMax] > [$sram_box yMin] - $margin && [$box yMin] < [$sram_box yMax] + $margin} {
+      incr near_sram
+      puts "tpa: eco cell [$inst getName] stands within $sram_margin um of [$sram getName]"
+    }
+  }
+}
+puts "tpa: eco $near_sram new cells within $sram_margin um of an SRAM"
 global_connect
 check_placement -verbose
 
@@ -219,6 +259,7 @@ puts "tpa: eco violations $violations"
 set figures [open $run_dir/figures.txt a]
 puts $figures "eco changed_cells $changed"
 puts $figures "eco voltage_swaps $swapped"
+puts $figures "eco cells_near_sram $near_sram"
 puts $figures "eco violations $violations"
 puts $figures "eco route_attempts $route_attempts"
 puts $figures "eco cleanup_routes $cleanups"
