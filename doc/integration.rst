@@ -540,7 +540,7 @@ clock's mean arrival (*Parana-TPA specification*, Design for test). In ``scan_sh
 tester holds ``test_mode`` and ``scan_en`` at 1 and drives ``clk`` and
 ``axi_clk`` at 10 ns. In ``func`` both are held at 0.
 
-.. list-table:: Chains of the block (final netlist of run ``block_route``)
+.. list-table:: Chains of the block (final netlist of run ``chain_ends_sram_margin``)
    :header-rows: 1
    :widths: 24 18 18 40
 
@@ -548,14 +548,26 @@ tester holds ``test_mode`` and ``scan_en`` at 1 and drives ``clk`` and
      - Clock
      - Flops
      - Polarity at ``scan_out``
-   * - 0 to 6
+   * - 0, 3 and 6
      - ``clk``
      - 1,046 each
      - true
+   * - 1, 2 and 4
+     - ``clk``
+     - 1,047 each
+     - inverted
+   * - 5
+     - ``clk``
+     - 1,043
+     - inverted
    * - 7
      - ``axi_clk``
      - 79
      - inverted
+
+The stitch cuts the ``clk`` flops into seven equal runs of 1,046; the lengths
+differ where the chains' ends were moved after the clock tree, and follow the
+layout.
 
 ``scripts/scan_flush.sh`` shifts every chain of a netlist in simulation and
 checks each length and polarity. ``tpa_dual`` brings each instance's chains

@@ -274,6 +274,16 @@ run is the file named in the first column.
      - block: 1 router violation after the ECO (M2 spacing at u_bank3), signoff routing and clocks (port skew 53.6 ps) FAIL, mutants OPEN; --release FAIL on mutants, routing and clocks; top OPEN (levels, read through a pending row removed after the build), --release FAIL (levels)
      - 108,516 block cells, 12,756 um2
 
+   * - `chain_ends_sram_margin`_ (9a1ccfe)
+     - ab0a8da
+     - make signoff from an empty build folder, every stage once: both levels to GDS, signoff, the own checks
+     - block +3.7 / 0; top +32.0 (signoff)
+     - +366.1 (block, ECO)
+     - block +11.9 FF, +13.7 SS (signoff); top +4.7 FF
+     - 0 congested gcells (block)
+     - block: 0 router violations after the route and the ECO; signoff OPEN on mutants alone, clocks pass (port skew 41.6 ps), routing pass; top OPEN (levels)
+     - 108,482 block cells (ECO), 12,754 um2 (signoff); top 593.9 um2, 39,815 um of wire
+
 .. _first_synthesis: first_synthesis.rst
 .. _placement_taps16: placement_taps16.rst
 .. _placement_taps12: placement_taps12.rst
@@ -302,3 +312,4 @@ run is the file named in the first column.
 .. _release_1_1: release_1_1.rst
 .. _clock_tree_power: clock_tree_power.rst
 .. _release_1_2: release_1_2.rst
+.. _chain_ends_sram_margin: chain_ends_sram_margin.rst

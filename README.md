@@ -21,6 +21,33 @@ the plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 
 ## Status
 
+**Latest build, 9a1ccfe** ([chain_ends_sram_margin](runs/chain_ends_sram_margin.rst)):
+`make signoff` from an empty build folder, every stage run once, on the
+design of release 1.2 with two flow steps added. After the clock tree, each
+scan chain ends on a register that no clock gate clocks and that arrives
+within 10 ps of its clock's mean, since a chain's last flop drives its
+`scan_out` port and is a port register; the flop may come from another chain
+of the same clock, so the `clk` chains now hold 1,043 to 1,047 flops. While
+the ECO legalizes its new and resized cells, a placement blockage 1 um
+beyond each SRAM keeps them off the SRAMs' sides.
+
+- The block `tpa` is SIGNOFF OPEN with 28 checks passed, open on the mutants
+  check alone (pending row `tpa:mutants:all`, `tool:`). Clocks passes: the
+  port registers' skew is 41.6 ps at SS against at most 50 ps, 0 of 124
+  over. Routing passes with 0 violations; the ECO inserted 190 hold buffers,
+  none within 1 um of an SRAM, and its route ended at 0 violations without a
+  second route. Setup +3.7 ps, hold +11.9 ps (FF).
+- The top `tpa_dual` is SIGNOFF OPEN with 28 checks passed, open on its
+  levels check alone, which reads the block's OPEN. Setup +32.0 ps, hold
+  +4.7 ps (FF, on one of the top's own scan links), worst slew 255.8 ps.
+- `make signoff` passed every step (2 h 58 min from the clock tree, about
+  3 h 31 min in all): the block's and the top's layouts, both sign-off runs,
+  flat timing (setup +3.7 ps, hold +4.7 ps at FF), the view comparison (no
+  net optimistic by over 1 ps), the scan flush, the summed IR drop (2.509%
+  on VSS, limit 3%) and the other own checks.
+- `signoff run --release` was not run on this build, and runs/signoff.csv
+  still holds release 1.2's record.
+
 **Release 1.2** is the design at d0ab006, built from a fresh clone with an
 empty build folder by `make signoff SIGNOFF_FLAGS=--record`, followed by
 `signoff run --release` at both levels ([release_1_2](runs/release_1_2.rst)).
@@ -35,7 +62,8 @@ in a session of its own that it runs again when the router stops on a pin
 and the clone was pulled to each fix (618ef4f, b90ae9b, 1383a05, d0ab006),
 with every other stage run once. Its stages come to about 3 h 55 min on fifteen cores when each runs once.
 
-**Neither level is signed off:**
+**Release 1.2's verdicts** (neither level signed off; both of the block's
+failures below are gone in the latest build above):
 
 - The block `tpa` is SIGNOFF FAIL with 25 checks passed. Routing fails on
   one M2 spacing violation between `host_data[22]` and the obstruction of
@@ -51,13 +79,14 @@ with every other stage run once. Its stages come to about 3 h 55 min on fifteen 
   DRC, LVS, routing, electrical (worst slew 252.5 ps) and slack (setup
   +15.3 ps, hold +12.3 ps). Its levels check read the block's FAIL as open
   through the pending row `tpa_dual:levels`, written when the block was open
-  on mutants alone; that row was removed after the build, so the top's
-  levels check now fails with the block. `signoff run --release`: SIGNOFF FAIL
+  on mutants alone; that row was removed after the build, and with a block
+  that fails, the top's levels check fails. `signoff run --release`: SIGNOFF FAIL
   with 28 passed, record among them, on its levels check alone.
 
-After the build, the ECO was given a step that frees the nets named by its
-route's remaining violations in the routed block and routes them again; it
-has not run in a build (open items).
+After the release, the ECO was given a step that frees the nets named by
+its route's remaining violations in the routed block and routes them again.
+The latest build's ECO route ended at 0 violations, so that step has not yet
+run in a build.
 
 The aims of the release, on its final databases, against release 1.1's
 (7233197, [release_1_1](runs/release_1_1.rst)):
@@ -70,7 +99,7 @@ The aims of the release, on its final databases, against release 1.1's
 | Register skew of clk at SS, signoff's parasitics | 84.5 ps | 90.3 ps | at most 50 ps: **missed** |
 | Register skew of clk at FF | 57.5 ps | 56.8 ps | under 57.5 ps: met |
 | Insertion delay of clk at SS, min / mean / max | 317.7 / not recorded / 402.2 ps | 296.9 / 329.6 / 387.2 ps | |
-| Port register skew (signoff clocks) | passed | 53.6 ps | at most 50 ps: **fails** |
+| Port register skew (signoff clocks) | passed | 53.6 ps | at most 50 ps: **fails** (latest build, 9a1ccfe: 41.6 ps, passes) |
 | Clock buffers | BUFx12 throughout: 267 in the register tree, 772 in the gated subtrees, 86 delay and balance, 592 dummy loads (1,717) | 267 in the register tree (BUFx12), 328 BUFx6f strips, 92 delay and balance, no dummy loads (687) | |
 | Hold buffers, CTS / global route / ECO | 3,884 / 463 / 456 | 3,916 / 404 / 290 | fewer than 456 in the ECO: met; by class: not sorted |
 | Cell area | 12,957 um2 | 12,756 um2 | at most 12,957 um2: met |
@@ -106,56 +135,57 @@ release 1.1 were not measured again.
 | Adaptation cycles without stalls, TAPS 12 (as built) | at most 24,000 | 13,346 | signoff bench (workload) and `make throughput`, ab0a8da (RTL) |
 | Adaptation cycles without stalls, TAPS 16 | at most 24,000 | 15,526 | `make throughput` (workload, cases from the model at TAPS 16), ab0a8da (RTL), d82d0a2 |
 | Adaptation cycles without stalls, TAPS 18 | at most 24,000 | 16,854 | `make throughput` (workload, cases from the model at TAPS 18), ab0a8da (RTL), d82d0a2 |
-| Setup at SS, 1.0 GHz, after routing | met | +2.6 ps (release 1.1: +5.4 ps) | signoff slack, [release_1_2](runs/release_1_2.rst), d0ab006 |
-| Hold at SS and FF after routing | met | +11.7 ps (FF), +12.2 ps at SS | signoff slack, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Setup at SS, 1.0 GHz, after routing | met | +3.7 ps (release 1.2: +2.6 ps, release 1.1: +5.4 ps) | signoff slack, [chain_ends_sram_margin](runs/chain_ends_sram_margin.rst), 9a1ccfe |
+| Hold at SS and FF after routing | met | +11.9 ps (FF), +13.7 ps at SS (release 1.2: +11.7 and +12.2 ps) | signoff slack, [chain_ends_sram_margin](runs/chain_ends_sram_margin.rst), 9a1ccfe |
 | AXI clock at SS | met | +362.7 ps (OpenRCX) | the ECO stage's report, [release_1_2](runs/release_1_2.rst), d0ab006 |
-| Routing | no violation | **not met**: 0 router violations after the route (7 passes), 1 after the ECO (46 iterations run), an M2 spacing between `host_data[22]` and SRAM `u_buffer/u_bank3`; signoff routing fails on it (release 1.1: 0, pass) | signoff routing, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Routing | no violation | 0 router violations after the route and after the ECO (4 passes, 190 hold buffers, none within 1 um of an SRAM); signoff routing passes (release 1.2: 1 M2 spacing violation at SRAM `u_buffer/u_bank3`, FAIL) | signoff routing, [chain_ends_sram_margin](runs/chain_ends_sram_margin.rst), 9a1ccfe |
 | Global route | no overflow | 0 congested gcells | the global route stage, [release_1_2](runs/release_1_2.rst), d0ab006 |
 | Cells | planned about 50,000 | 98,244 at synthesis, TAPS 12 (planned size corrected); 100,320 at synthesis without the pin-dense gates; 108,516 routed (release 1.1: 109,745) | [first_synthesis](runs/first_synthesis.rst), [release_1_2](runs/release_1_2.rst), d0ab006 |
 | Outline | aspect 1:1 to 1.5:1 at 53%, die at most 29,821 um2 | 200.448 x 148.770 um die (29,820.6 um2), core aspect 1.354, 53.2% at the floorplan, 56.7% routed | scripts/outline_report.tcl and signoff goals, [release_1_2](runs/release_1_2.rst), d0ab006 |
-| SLVT share | at most 28% | 1.13% (1,188 of 105,165 cells) | scripts/slvt_share.tcl on the final database, [release_1_2](runs/release_1_2.rst), d0ab006 |
-| Clock skew at the registers | about 50 ps aimed for; signoff clocks passes | **not met**: 90.3 ps at SS (296.9 to 387.2 ps), 56.8 ps at FF, signoff's parasitics (release 1.1: 84.5 and 57.5 ps); signoff clocks fails on the port registers' skew, 53.6 ps against at most 50 ps | scripts/clock_report.tcl on the final database and signoff clocks, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| SLVT share | at most 28% | 1.12% (1,175 of 105,131 cells) | scripts/slvt_share.tcl on the final database, [chain_ends_sram_margin](runs/chain_ends_sram_margin.rst), 9a1ccfe |
+| Clock skew at the registers | about 50 ps aimed for; signoff clocks passes | **not met**: 88.2 ps at SS (297.3 to 385.5 ps), 52.4 ps at FF, signoff's parasitics (release 1.2: 90.3 and 56.8 ps; release 1.1: 84.5 and 57.5 ps); signoff clocks passes, the port registers' skew 41.6 ps against at most 50 ps (release 1.2: 53.6 ps, FAIL) | scripts/clock_report.tcl on the final database and signoff clocks, [chain_ends_sram_margin](runs/chain_ends_sram_margin.rst), 9a1ccfe |
 | Pin edges, reserved M7 tracks, chains | as specified | pass | scripts/check_floorplan.tcl in CI on a clean checkout of a42ffa5 |
-| Scan shift through every chain | every chain flushes | pass on the final netlist (8 chains, 0 mismatches) | scripts/scan_flush.sh in `make signoff`, [release_1_2](runs/release_1_2.rst), d0ab006 |
-| Four-state reset | no control output unknown after reset | pass | scripts/xcheck_reset.sh in `make signoff`, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Scan shift through every chain | every chain flushes | pass on the final netlist (8 chains of 1,043 to 1,047 and 79 flops, 0 mismatches) | scripts/scan_flush.sh in `make signoff`, [chain_ends_sram_margin](runs/chain_ends_sram_margin.rst), 9a1ccfe |
+| Four-state reset | no control output unknown after reset | pass | scripts/xcheck_reset.sh in `make signoff`, [chain_ends_sram_margin](runs/chain_ends_sram_margin.rst), 9a1ccfe |
 | Coverage | 90% lines and branches | 98.5% (1,464 of 1,487 lines) and 97.5% (693 of 711 branches) | signoff coverage, ab0a8da; the same in [release_1_1](runs/release_1_1.rst), 7233197 |
 | Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20); the five survivors change no port, the proofs of four stop at a fixed CPU limit (pending row `tool:`) and those of survivor 21 end in frame 0 on a clock-gate cell; no sector of 337,057 searched makes survivor 12 visible | [mutants](runs/mutants.rst), [survivor12_search](runs/survivor12_search.rst), 4a7f783; the same in [release_1_1](runs/release_1_1.rst), 7233197 |
-| Static IR drop | 1.0% per rail in the block, 2.0% in the top, 3% summed | block 0.76% (VDD) and 0.66% (VSS); top 0.24% and 1.85%; summed 1.00% and 2.51% | signoff ir at both levels, scripts/ir_drop_sum.py, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Static IR drop | 1.0% per rail in the block, 2.0% in the top, 3% summed | block 0.76% (VDD) and 0.66% (VSS); top 0.24% and 1.85%; summed 1.00% and 2.51% | signoff ir at both levels, scripts/ir_drop_sum.py, [chain_ends_sram_margin](runs/chain_ends_sram_margin.rst), 9a1ccfe (the same in [release_1_2](runs/release_1_2.rst), d0ab006) |
 | DRC, LVS | clean | pass at both levels (no marker in the judged rules of the sampled windows, 63 of 315 in the block and 157 of 782 in the top; LVS traced clean) | signoff drc and lvs, [release_1_2](runs/release_1_2.rst), d0ab006; [drc_and_slew](runs/drc_and_slew.rst) |
 | Antennas | clean | not applicable: the kit has no antenna rules | signoff antenna |
-| Top `tpa_dual`: setup and hold after routing | met | signoff slack passes; setup +15.3 ps, hold +12.3 ps (release 1.1: +35.2 and +11.0 ps) | signoff slack on the top, [release_1_2](runs/release_1_2.rst), d0ab006 |
-| Top slew | at most 320 ps | every pin within; worst 252.5 ps at SS, 250.5 ps at FF (246.6 ps in release 1.1, 299.7 ps in release 1.0) | signoff electrical on the top, [release_1_2](runs/release_1_2.rst), d0ab006 |
-| Top routing | no violation | 0 router violations before and after the slew sizing, clock balance and reroute, every net routed; signoff routing and LVS pass; 40,019 um of wire (39,781 um in release 1.1) | signoff routing on the top, [release_1_2](runs/release_1_2.rst), d0ab006 |
-| Top clock pins, skew between an instance's `clk` and `axi_clk` | at most 25 ps | 8.9 and -0.0 ps at SS, 6.9 and -3.6 ps at FF | scripts/clock_report.tcl with `DESIGN=tpa_dual` and signoff's parasitics, [release_1_2](runs/release_1_2.rst), d0ab006 |
-| Flat timing across both levels | met | pass: setup +2.6 ps, hold +12.2 ps at SS and +11.7 ps at FF in func and scan shift, every loaded net annotated, no endpoint unconstrained | scripts/flat_timing.sh in `make signoff` on signoff's netlists and the joined SPEF, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Top `tpa_dual`: setup and hold after routing | met | signoff slack passes; setup +32.0 ps, hold +4.7 ps at FF on the top's own scan link `_4719_` to `_4720_` (release 1.2: +15.3 and +12.3 ps; release 1.1: +35.2 and +11.0 ps) | signoff slack on the top, [chain_ends_sram_margin](runs/chain_ends_sram_margin.rst), 9a1ccfe |
+| Top slew | at most 320 ps | every pin within; worst 255.8 ps at SS, 255.5 ps at FF (252.5 ps in release 1.2, 246.6 ps in release 1.1, 299.7 ps in release 1.0) | signoff electrical on the top, [chain_ends_sram_margin](runs/chain_ends_sram_margin.rst), 9a1ccfe |
+| Top routing | no violation | 0 router violations, every net routed; signoff routing and LVS pass; 39,815 um of wire (40,019 um in release 1.2, 39,781 um in release 1.1) | signoff routing on the top, [chain_ends_sram_margin](runs/chain_ends_sram_margin.rst), 9a1ccfe |
+| Top clock pins, skew between an instance's `clk` and `axi_clk` | at most 25 ps | 7.7 and 2.6 ps at SS, 6.1 and -1.3 ps at FF | scripts/clock_report.tcl with `DESIGN=tpa_dual` and signoff's parasitics, [chain_ends_sram_margin](runs/chain_ends_sram_margin.rst), 9a1ccfe |
+| Flat timing across both levels | met | pass: setup +3.7 ps, hold +18.8 ps at SS and +4.7 ps at FF in func and scan shift, every loaded net annotated, no endpoint unconstrained | scripts/flat_timing.sh in `make signoff` on signoff's netlists and the joined SPEF, [chain_ends_sram_margin](runs/chain_ends_sram_margin.rst), 9a1ccfe |
 | Liberty views with the block's derates | as in the block's sign-off | check margins derated: +13.2 to +28.7 ps of setup and +13.6 to +24.0 ps of hold added at SS, +8.3 to +16.7 and +8.5 to +14.5 ps at FF; a setup view from the latest and a hold view from the earliest clock-to-output paths at each corner | flow/scripts/write_liberty.tcl and derate_liberty.py, [view_derates](runs/view_derates.rst), ecedd8f; [view_setup_hold](runs/view_setup_hold.rst) |
-| Views never optimistic against flat timing | within 1 ps for the check each view serves | pass at both corners: worst +0.0 ps on hold and +0.2 ps on setup, 0 nets over 1 ps (release 1.1: 15 inputs of `u_channel1` up to +1.24 ps on hold at SS; release 1.0's single models up to 353.5 ps on setup and 25.1 ps on hold) | scripts/view_arcs.sh in `make signoff`, [release_1_2](runs/release_1_2.rst), d0ab006 |
+| Views never optimistic against flat timing | within 1 ps for the check each view serves | pass at both corners: worst +0.0 ps on hold and +0.2 ps on setup, 0 nets over 1 ps, in the latest build as in release 1.2 (release 1.1: 15 inputs of `u_channel1` up to +1.24 ps on hold at SS; release 1.0's single models up to 353.5 ps on setup and 25.1 ps on hold) | scripts/view_arcs.sh in `make signoff`, [chain_ends_sram_margin](runs/chain_ends_sram_margin.rst), 9a1ccfe |
 | Top's AXI bus over `u_channel1` | every net on the reserved M7 tracks | 111 of 111 nets cross on reserved tracks, 19,258.2 um in all, 0 router violations; at ecedd8f 19 of 71 north-bound inputs went round `u_channel1`, longest 227.9 um | flow/tpa_dual/scripts/check_axi_routes.tcl in the top's flow, [release_1_2](runs/release_1_2.rst), d0ab006; [top_axi_routes](runs/top_axi_routes.rst) |
 
 ## Open items
 
-- The block's routing fails on one M2 spacing violation that release 1.2's
-  ECO route left, between `host_data[22]` and SRAM `u_buffer/u_bank3`, at a
-  hold buffer placed 0.16 um west of the SRAM. The ECO now frees the nets
-  that its route's remaining violations name and routes them again on the
-  routed block, at most twice, but that step has not run in a build, and
-  run alone on release 1.2's `9_eco.odb` it left the same violation one row
-  further south, since the net still runs along the SRAM's side to the
-  buffer; the buffer has to move off the SRAM's side
-  ([release_1_2](runs/release_1_2.rst)).
-- The block's clocks check fails on the skew of its port registers, 53.6 ps
-  against at most 50 ps, since one chain's last scan flop sits in a gated
-  group that the strips leave late. The register skew is 90.3 ps at SS
-  (84.5 ps in release 1.1) against the 50 ps aimed for, and 56.8 ps at FF.
-  The latest groups are a free leaf that the tree builder hung on a branch
-  152 um away (with the clock pin of `u_buffer/u_bank0`), and the gates that
+- The port registers include each chain's first flop, whose scan input hangs
+  on its `scan_in` port, and the flow moves only the chains' last flops. In
+  the latest build the port skew, 41.6 ps at SS against at most 50 ps, is set
+  by chain 3's first flop, `u_error_unit/g_bin[6].u_bin/g_stat[3].stat_q[8]`,
+  which sits behind a clock gate. A later layout can bring a gated first
+  flop over the limit ([chain_ends_sram_margin](runs/chain_ends_sram_margin.rst)).
+- The register skew is 88.2 ps at SS (90.3 ps in release 1.2, 84.5 ps in
+  release 1.1) against the 50 ps aimed for, and 52.4 ps at FF, in the latest
+  build. In release 1.2 the latest groups were a free leaf that the tree
+  builder hung on a branch 152 um away, with `u_capture/cap_wr_data`
+  registers and the clock pin of `u_buffer/u_bank0`, and the gates that
   drive the most strips, whose ICGx1 the flow cannot size because the
-  testbench models only that cell. Larger strips, a buffer at the gate, a
-  longer reach for the balance and, on release 1.2's placement, 35 clones of
-  the busiest gates (77.6 to 66.8 ps at the clock tree stage, 51.5 ps with
-  the stray leaf hung by hand on its nearest branch) have been tried; none
-  is in the flow ([clock_tree_power](runs/clock_tree_power.rst), pending row
-  `clock_skew`).
+  testbench models only that cell; in the latest build the latest register
+  is again `u_capture/cap_wr_data[38]` (385.5 ps at SS) and the latest SRAM
+  clock pin that of `u_buffer/u_bank0`. Larger strips, a buffer at the
+  gate, a longer reach for the balance and, on release 1.2's placement, 35
+  clones of the busiest gates (77.6 to 66.8 ps at the clock tree stage,
+  51.5 ps with the stray leaf hung by hand on its nearest branch) have been
+  tried; none is in the flow ([clock_tree_power](runs/clock_tree_power.rst),
+  pending row `clock_skew`).
+- The ECO keeps its new cells 1 um off the SRAMs, but the cells that the
+  placement set against an SRAM's pin side stay there, as the rows reach the
+  SRAMs' pin sides; the latest build routed them clean.
 - The cells' power of release 1.2 is 8.8% below release 1.1's, all of it in
   the clock tree, against the 10% aimed for (0.31 mW short). Power recovery
   with `repair_timing -recover_power` gained nothing on release 1.1's global
